@@ -1,0 +1,24 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# mode
+set_case_analysis 1 [get_ports scan_en]
+
+# loads and drivers
+set_load 10 [all_outputs]
+if {![info exists ::env(PSE_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+source [file join [file dirname [info script]] derates.sdc]
+
+# partition ports, budgeted against the top's registers and channel wires
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

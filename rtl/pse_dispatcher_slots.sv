@@ -1,0 +1,334 @@
+module pse_dispatcher_slots
+  import pse_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic alloc_valid,
+  input  logic [SLOT_BITS-1:0] alloc_slot,
+  input  logic [FLOW_BITS-1:0] alloc_flow,
+  input  logic alloc_dir,
+  input  logic [SEQ_BITS-1:0] alloc_seq,
+  input  logic clear_take,
+  input  logic [FLOW_BITS-1:0] clear_flow,
+  output logic [SLOTS-1:0] slot_free,
+  output logic clear_free,
+  output logic idle,
+
+  output logic fch_valid,
+  output logic fch_op,
+  output logic [FLOW_BITS-1:0] fch_flow,
+  output logic fch_dir,
+  output logic [SEQ_BITS-1:0] fch_seq,
+  output logic [SLOT_BITS-1:0] fch_slot,
+  input  logic fch_credit,
+
+  input  logic rep_done_valid,
+  input  logic [SLOT_BITS-1:0] rep_done_slot,
+  input  logic rep_done_clear
+);
+
+  // entries 0 to SLOTS-1 are the segment slots, entry SLOTS holds the flow clear
+  localparam int ENTRIES = SLOTS + 1;
+  localparam int CLEAR = SLOTS;
+  localparam int ID_BITS = $clog2(ENTRIES);
+  localparam int CREDIT_BITS = $clog2(FETCH_QUEUE_DEPTH + 1);
+
+  function automatic logic [ID_BITS-1:0] encode(input logic [ENTRIES-1:0] onehot);
+    logic [ID_BITS-1:0] id;
+    id = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (onehot[e]) begin
+        id = id | ID_BITS'(e);
+      end
+    end
+    return id;
+  endfunction
+
+  // entry state
+  logic [ENTRIES-1:0] held_q;
+  logic [ENTRIES-1:0] issued_q;
+  logic [ENTRIES-1:0] response_q;
+  logic [FLOW_BITS-1:0] flow_q [ENTRIES];
+  logic [SEQ_BITS-1:0] seq_q [SLOTS];
+
+  // Each flow keeps, per direction, its youngest busy entry (the flow clear counts as both
+  // directions). A new entry points at those two and keeps three wait bits that are cleared
+  // when the pointed entries issue or free. Because fetches of one flow issue in ingress order,
+  // these stand for the whole set of older entries of the flow.
+  logic [ENTRIES-1:0] youngest_request_q;
+  logic [ENTRIES-1:0] youngest_response_q;
+  logic [ID_BITS-1:0] older_request_q [ENTRIES];
+  logic [ID_BITS-1:0] older_response_q [ENTRIES];
+  logic [ENTRIES-1:0] wait_request_q;
+  logic [ENTRIES-1:0] wait_request_issue_q;
+  logic [ENTRIES-1:0] wait_response_q;
+
+  // registered events
+  logic done_valid_q;
+  logic [ID_BITS-1:0] done_id_q;
+  logic issue_valid_q;
+  logic [ID_BITS-1:0] issue_id_q;
+  logic credit_return_q;
+  logic [CREDIT_BITS-1:0] credit_q;
+
+  logic [ENTRIES-1:0] busy;
+  logic [ENTRIES-1:0] freeing;
+  logic [FLOW_BITS-1:0] new_flow;
+  logic [ENTRIES-1:0] same_flow;
+  logic [ENTRIES-1:0] older_request_hit;
+  logic [ENTRIES-1:0] older_response_hit;
+  logic new_wait_request;
+  logic new_wait_request_issue;
+  logic new_wait_response;
+  logic [ID_BITS-1:0] new_older_request;
+  logic [ID_BITS-1:0] new_older_response;
+  logic new_request_kind;
+  logic new_response_kind;
+  logic new_blocked;
+  logic credit_ok;
+  logic issue_new;
+  logic [ENTRIES-1:0] blocked;
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] first_ready;
+  logic grant_valid;
+  logic [ENTRIES-1:0] grant;
+  logic [FLOW_BITS-1:0] held_flow;
+  logic held_dir;
+  logic [SEQ_BITS-1:0] held_seq;
+  logic [ID_BITS-1:0] held_id;
+  logic issue_valid;
+
+  assign busy = held_q | issued_q;
+
+  // save done and fetch credit inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= 1'b0;
+      credit_return_q <= 1'b0;
+    end else begin
+      done_valid_q <= rep_done_valid;
+      credit_return_q <= fch_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rep_done_clear) begin
+      done_id_q <= ID_BITS'(CLEAR);
+    end else begin
+      done_id_q <= ID_BITS'(rep_done_slot);
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_freeing
+    assign freeing[e] = done_valid_q && done_id_q == ID_BITS'(e);
+  end
+
+  // older entries of the new segment or flow clear
+  assign new_flow = clear_take ? clear_flow : alloc_flow;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_match
+    assign same_flow[e] = busy[e] && !freeing[e] && flow_q[e] == new_flow;
+  end
+
+  assign older_request_hit = same_flow & youngest_request_q;
+  assign older_response_hit = same_flow & youngest_response_q;
+  assign new_wait_request = |older_request_hit;
+  assign new_wait_request_issue = |(older_request_hit & held_q);
+  assign new_wait_response = |older_response_hit;
+  assign new_older_request = encode(older_request_hit);
+  assign new_older_response = encode(older_response_hit);
+  assign new_request_kind = clear_take || (alloc_valid && alloc_dir == DIR_REQUEST);
+  assign new_response_kind = clear_take || (alloc_valid && alloc_dir == DIR_RESPONSE);
+
+  // a request waits for every older entry to be free, a response for older responses to be
+  // free and older requests to be issued
+  assign new_blocked = alloc_dir == DIR_RESPONSE ? new_wait_response || new_wait_request_issue
+                                                 : new_wait_request || new_wait_response;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_blocked
+    assign blocked[e] = response_q[e] ? wait_response_q[e] || wait_request_issue_q[e]
+                                      : wait_request_q[e] || wait_response_q[e];
+  end
+
+  // fetch issue: the new segment first, then the lowest held entry
+  assign credit_ok = credit_q != '0;
+  assign issue_new = alloc_valid && !new_blocked && credit_ok;
+  assign ready = held_q & ~blocked;
+
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      first_ready[e] = ready[e] && !lower;
+      lower = lower || ready[e];
+    end
+  end
+
+  assign grant_valid = credit_ok && !issue_new && ready != '0;
+  assign grant = grant_valid ? first_ready : '0;
+  assign issue_valid = issue_new || grant_valid;
+
+  always_comb begin
+    held_flow = '0;
+    held_dir = 1'b0;
+    held_seq = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (first_ready[e]) begin
+        held_flow = held_flow | flow_q[e];
+        held_dir = held_dir | response_q[e];
+      end
+    end
+    for (int e = 0; e < SLOTS; e++) begin
+      if (first_ready[e]) begin
+        held_seq = held_seq | seq_q[e];
+      end
+    end
+  end
+
+  assign held_id = encode(first_ready);
+
+  // fetch output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fch_valid <= 1'b0;
+    end else begin
+      fch_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_new) begin
+      fch_op <= 1'b0;
+      fch_flow <= alloc_flow;
+      fch_dir <= alloc_dir;
+      fch_seq <= alloc_seq;
+      fch_slot <= alloc_slot;
+    end else if (grant_valid) begin
+      fch_op <= first_ready[CLEAR];
+      fch_flow <= held_flow;
+      fch_dir <= held_dir;
+      fch_seq <= held_seq;
+      fch_slot <= SLOT_BITS'(held_id);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid_q <= 1'b0;
+    end else begin
+      issue_valid_q <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_new) begin
+      issue_id_q <= ID_BITS'(alloc_slot);
+    end else begin
+      issue_id_q <= held_id;
+    end
+  end
+
+  // fetch credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= CREDIT_BITS'(FETCH_QUEUE_DEPTH);
+    end else if (credit_return_q && !issue_valid) begin
+      credit_q <= credit_q + 1'b1;
+    end else if (issue_valid && !credit_return_q) begin
+      credit_q <= credit_q - 1'b1;
+    end
+  end
+
+  // entries
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic take;
+    logic take_issue;
+    logic take_request;
+    logic take_response;
+
+    if (e == CLEAR) begin : g_clear
+      assign take = clear_take;
+      assign take_issue = 1'b0;
+      assign take_request = 1'b1;
+      assign take_response = 1'b1;
+    end else begin : g_slot
+      assign take = alloc_valid && alloc_slot == SLOT_BITS'(e);
+      assign take_issue = issue_new;
+      assign take_request = alloc_dir == DIR_REQUEST;
+      assign take_response = alloc_dir == DIR_RESPONSE;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_q[e] <= 1'b0;
+        issued_q[e] <= 1'b0;
+      end else if (take) begin
+        held_q[e] <= !take_issue;
+        issued_q[e] <= take_issue;
+      end else if (grant[e]) begin
+        held_q[e] <= 1'b0;
+        issued_q[e] <= 1'b1;
+      end else if (freeing[e]) begin
+        held_q[e] <= 1'b0;
+        issued_q[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        flow_q[e] <= new_flow;
+        response_q[e] <= e != CLEAR && alloc_dir == DIR_RESPONSE;
+      end
+    end
+
+    // youngest busy entry of its flow per direction
+    always_ff @(posedge clk) begin
+      if (take) begin
+        youngest_request_q[e] <= take_request;
+        youngest_response_q[e] <= take_response;
+      end else begin
+        if (freeing[e] || (new_request_kind && older_request_hit[e])) begin
+          youngest_request_q[e] <= 1'b0;
+        end
+        if (freeing[e] || (new_response_kind && older_response_hit[e])) begin
+          youngest_response_q[e] <= 1'b0;
+        end
+      end
+    end
+
+    // wait bits
+    always_ff @(posedge clk) begin
+      if (take) begin
+        older_request_q[e] <= new_older_request;
+        older_response_q[e] <= new_older_response;
+        wait_request_q[e] <= new_wait_request;
+        wait_request_issue_q[e] <= new_wait_request_issue;
+        wait_response_q[e] <= new_wait_response;
+      end else begin
+        if (done_valid_q && older_request_q[e] == done_id_q) begin
+          wait_request_q[e] <= 1'b0;
+        end
+        if ((done_valid_q && older_request_q[e] == done_id_q) || (issue_valid_q && older_request_q[e] == issue_id_q)) begin
+          wait_request_issue_q[e] <= 1'b0;
+        end
+        if (done_valid_q && older_response_q[e] == done_id_q) begin
+          wait_response_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_seq
+    always_ff @(posedge clk) begin
+      if (alloc_valid && alloc_slot == SLOT_BITS'(s)) begin
+        seq_q[s] <= alloc_seq;
+      end
+    end
+  end
+
+  assign slot_free = ~busy[SLOTS-1:0];
+  assign clear_free = !busy[CLEAR];
+  assign idle = busy == '0 && credit_q == CREDIT_BITS'(FETCH_QUEUE_DEPTH) && !fch_valid;
+
+endmodule

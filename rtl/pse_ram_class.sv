@@ -1,0 +1,19 @@
+module pse_ram_class (
+  input  logic clk,
+  input  logic ce,
+  input  logic we,
+  input  logic [8-1:0] addr,
+  input  logic [32-1:0] wdata,
+  output logic [32-1:0] rdata
+);
+
+  fakeram7_256x32 u_macro (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

@@ -1,0 +1,46 @@
+include = "signoff/condition.limits.toml"
+design = "designs/condition.json"
+
+[files]
+synth = "build/condition/1_synth.v"
+odb = "build/condition/final.odb"
+gds = "build/condition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/condition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/condition_shift.sdc"]
+
+# port budgets against the top's registers and channel wires
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after floorplan and global placement"

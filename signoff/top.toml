@@ -1,0 +1,54 @@
+include = "signoff/top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/final.odb"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/top_shift.sdc"]
+
+[[macro]]
+name = "pse_tile"
+lef = "build/tile/views/pse_tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/views/pse_tile_slow.lib", typical = "build/tile/views/pse_tile_typical.lib", fast = "build/tile/views/pse_tile_fast.lib" }
+
+[[macro]]
+name = "pse_condition"
+lef = "build/condition/views/pse_condition.lef"
+gds = "build/condition/final.gds"
+lib = { slow = "build/condition/views/pse_condition_slow.lib", typical = "build/condition/views/pse_condition_typical.lib", fast = "build/condition/views/pse_condition_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after floorplan and global placement"
