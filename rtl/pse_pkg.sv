@@ -24,7 +24,7 @@ package pse_pkg;
   localparam int EVENT_QUEUE_DEPTH = 8;
   localparam int FETCH_QUEUE_DEPTH = 4;
   localparam int PENDING_ENTRIES = 64;
-  localparam int MIN_FREE_RESET = 56;
+  localparam int MIN_FREE_RESET = 48;
 
   // scan chains
   localparam int TILE_SCAN_CHAINS = 4;

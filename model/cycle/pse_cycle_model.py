@@ -4,12 +4,9 @@ import collections
 import multiprocessing
 import random
 import statistics
-import sys
 import time
 
 TILES = 4
-LANES_PER_TILE = 4
-LANES = TILES * LANES_PER_TILE
 RING_WORDS = 64
 WORD_BYTES = 32
 BEAT_BYTES = 16
@@ -52,17 +49,16 @@ LANE_NO_WORD = 4
 LANE_OUTCOMES = ("scan", "empty", "fetch held", "start in flight", "word missing")
 
 
-def station(lane):
-    tile = lane // LANES_PER_TILE
+def station(lane, lanes_per_tile):
+    tile = lane // lanes_per_tile
     return 1 if tile in (0, TILES - 1) else 0
 
 
 class Segment:
-    __slots__ = ("index", "flow", "direction", "length", "beats", "word_ready", "start_ready", "position",
+    __slots__ = ("flow", "direction", "length", "beats", "word_ready", "start_ready", "position",
                  "sent", "lane", "slot", "state", "blockers", "handshake", "chosen", "fetched")
 
-    def __init__(self, index, flow, direction, length):
-        self.index = index
+    def __init__(self, flow, direction, length):
         self.flow = flow
         self.direction = direction
         self.length = length
@@ -98,7 +94,7 @@ def workload(kind, count, seed, flows=256, exclusion=32, length=1460):
     segments = []
     recent = collections.deque()
     pairs = [(flow, direction) for flow in range(flows) for direction in (REQUEST, RESPONSE)]
-    for index in range(count):
+    for _ in range(count):
         if kind == "burst":
             flow, direction = 0, REQUEST
             size = length
@@ -114,35 +110,35 @@ def workload(kind, count, seed, flows=256, exclusion=32, length=1460):
                     recent.popleft()
             else:
                 flow, direction = rng.choice(pairs)
-        segments.append(Segment(index, flow, direction, size))
+        segments.append(Segment(flow, direction, size))
     return segments
 
 
 class Model:
-    def __init__(self, segments, min_free, policy="contract", choice_bubble=0, switch_gap=0):
+    def __init__(self, segments, min_free, choice_bubble=0, switch_gap=0, lanes_per_tile=4):
+        self.lanes = TILES * lanes_per_tile
         self.segments = segments
         self.min_free = min_free
-        self.policy = policy
         self.choice_bubble = choice_bubble
         self.switch_gap = switch_gap
 
-        self.free = [RING_WORDS] * LANES
-        self.next_ctx = [0] * LANES
-        self.slot_state = [FREE] * (2 * LANES)
+        self.free = [RING_WORDS] * self.lanes
+        self.next_ctx = [0] * self.lanes
+        self.slot_state = [FREE] * (2 * self.lanes)
         self.fetch_credits = FETCH_QUEUE_DEPTH
         self.held = []
         self.active = collections.defaultdict(list)
-        self.contexts = [collections.deque() for _ in range(LANES)]
-        self.lane_resume = [0] * LANES
+        self.contexts = [collections.deque() for _ in range(self.lanes)]
+        self.lane_resume = [0] * self.lanes
 
         self.credit_arrival = collections.defaultdict(list)
         self.done_arrival = collections.defaultdict(list)
         self.fetch_credit_arrival = collections.defaultdict(int)
 
-        self.credit_delay = [CREDIT_RETURN + station(lane) for lane in range(LANES)]
-        self.done_delay = [SAVE_TO_DONE + 2 * station(lane) for lane in range(LANES)]
-        self.lookup_delay = [FETCH_TO_LOOKUP + station(lane) for lane in range(LANES)]
-        self.word_delay = [BEAT_TO_LOOKUP + station(lane) for lane in range(LANES)]
+        self.credit_delay = [CREDIT_RETURN + station(lane, lanes_per_tile) for lane in range(self.lanes)]
+        self.done_delay = [SAVE_TO_DONE + 2 * station(lane, lanes_per_tile) for lane in range(self.lanes)]
+        self.lookup_delay = [FETCH_TO_LOOKUP + station(lane, lanes_per_tile) for lane in range(self.lanes)]
+        self.word_delay = [BEAT_TO_LOOKUP + station(lane, lanes_per_tile) for lane in range(self.lanes)]
 
         self.ingress_total = []
         self.scan_total = []
@@ -159,7 +155,7 @@ class Model:
     def choose(self):
         best = -1
         best_free = -1
-        for lane in range(LANES):
+        for lane in range(self.lanes):
             if self.eligible(lane) and self.free[lane] > best_free:
                 best = lane
                 best_free = self.free[lane]
@@ -185,7 +181,7 @@ class Model:
         self.slot_state[segment.slot] = FREE
         self.active[segment.flow].remove(segment)
 
-    # fetch ordering, contract 6.1
+    # fetch ordering
     @staticmethod
     def fetch_ready(segment):
         for older in segment.blockers:
@@ -280,7 +276,7 @@ class Model:
             self.ingress_total.append(ingress_total)
 
             # lanes
-            for lane in range(LANES):
+            for lane in range(self.lanes):
                 queue = contexts[lane]
                 if not queue:
                     lane_count[LANE_EMPTY] += 1
@@ -290,7 +286,7 @@ class Model:
                     lane_count[LANE_FETCH_HELD if segment.state == HELD else LANE_START_FLIGHT] += 1
                     continue
                 position = segment.position
-                if segment.word_ready[position >> 5] > cycle or lane_resume[lane] > cycle:
+                if segment.word_ready[position // WORD_BYTES] > cycle or lane_resume[lane] > cycle:
                     lane_count[LANE_NO_WORD] += 1
                     continue
                 lane_count[LANE_SCAN] += 1
@@ -315,7 +311,7 @@ class Model:
                 raise RuntimeError("no progress since cycle %d" % stuck)
             cycle += 1
 
-        assert free == [RING_WORDS] * LANES
+        assert free == [RING_WORDS] * self.lanes
         assert all(state == FREE for state in self.slot_state)
         assert not self.held
         return cycle
@@ -332,50 +328,120 @@ class Model:
             "cycles": cycles,
             "segments": len(self.segments) - 2 * WINDOW_MARGIN,
             "bytes_per_cycle": span(self.ingress_total) / cycles,
-            "busy": span(self.scan_total) / (LANES * cycles),
+            "busy": span(self.scan_total) / (self.lanes * cycles),
         }
         bus = self.bus_log[first:last]
         for outcome, name in enumerate(BUS_OUTCOMES):
             result["bus " + name] = bus.count(outcome) / cycles
         for outcome, name in enumerate(LANE_OUTCOMES):
-            result["lane " + name] = span(self.lane_log[outcome]) / (LANES * cycles)
+            result["lane " + name] = span(self.lane_log[outcome]) / (self.lanes * cycles)
         return result
 
 
 def simulate(job):
-    kind, count, seed, min_free, policy, options = job
-    model = Model(workload(kind, count, seed, **options.get("workload", {})), min_free, policy,
-                  options.get("choice_bubble", 0), options.get("switch_gap", 0))
+    kind, count, seed, min_free, flows, options = job
+    model = Model(workload(kind, count, seed, flows), min_free, options.choice_bubble, options.switch_gap,
+                  options.lanes_per_tile)
     model.run()
     result = model.window()
-    result.update(kind=kind, seed=seed, min_free=min_free, policy=policy)
-    result["choice_free"] = statistics.mean(model.choice_free)
+    result["choice_free"] = statistics.mean(model.choice_free[WINDOW_MARGIN:-WINDOW_MARGIN])
+    result["choice_free_low"] = min(model.choice_free[WINDOW_MARGIN:-WINDOW_MARGIN])
     return result
+
+
+def run_jobs(jobs, processes):
+    if processes < 2 or len(jobs) < 2:
+        return [simulate(job) for job in jobs]
+    with multiprocessing.Pool(2) as pool:
+        return pool.map(simulate, jobs)
+
+
+def print_sweep(title, results, values, seeds):
+    print(title)
+    print("  min_free " + " ".join("seed %-3d" % seed for seed in seeds) + "    mean     min   busy  chosen free")
+    index = 0
+    for min_free in values:
+        group = results[index:index + len(seeds)]
+        index += len(seeds)
+        figures = [result["bytes_per_cycle"] for result in group]
+        print("  %8d " % min_free + " ".join("%8.3f" % figure for figure in figures)
+              + " %8.3f %7.3f %6.3f %6.1f (%d)" % (
+                  statistics.mean(figures), min(figures), statistics.mean(r["busy"] for r in group),
+                  statistics.mean(r["choice_free"] for r in group), min(r["choice_free_low"] for r in group)))
+
+
+def print_losses(title, results):
+    print(title)
+    for name in BUS_OUTCOMES:
+        print("  bus %-18s %6.2f %%" % (name, 100 * statistics.mean(r["bus " + name] for r in results)))
+    for name in LANE_OUTCOMES:
+        print("  lane %-17s %6.2f %%" % (name, 100 * statistics.mean(r["lane " + name] for r in results)))
+
+
+def print_case(title, results):
+    figures = [result["bytes_per_cycle"] for result in results]
+    print("%s: bytes per cycle %s (mean %.3f), lane busy %.3f, window %d segments" % (
+        title, " ".join("%.3f" % figure for figure in figures), statistics.mean(figures),
+        statistics.mean(r["busy"] for r in results), results[0]["segments"]))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--segments", type=int, default=512)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4, 5])
-    parser.add_argument("--min-free", type=int, nargs="+", default=[32, 40, 48, 56, 60, 62, 63, 64])
-    parser.add_argument("--kind", default="workload")
-    parser.add_argument("--policy", default="contract")
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--min-free", type=int, nargs="+", default=[32, 40, 48, 52, 56, 60, 62, 63, 64])
+    parser.add_argument("--reset-value", type=int, default=48)
+    parser.add_argument("--choice-bubble", type=int, default=0)
+    parser.add_argument("--switch-gap", type=int, default=0)
+    parser.add_argument("--lanes-per-tile", type=int, choices=(3, 4), default=4)
+    parser.add_argument("--processes", type=int, choices=(1, 2), default=2)
+    parser.add_argument("--sweep-only", action="store_true")
     args = parser.parse_args()
-
-    jobs = [(args.kind, args.segments, seed, min_free, args.policy, {})
-            for min_free in args.min_free for seed in args.seeds]
+    if args.segments < 2 * WINDOW_MARGIN + 300:
+        parser.error("the steady-state window needs at least %d segments" % (2 * WINDOW_MARGIN + 300))
     begin = time.time()
-    with multiprocessing.Pool(min(2, args.jobs)) as pool:
-        results = pool.map(simulate, jobs)
-    for result in results:
-        print("%-8s mf=%2d seed=%d bpc=%6.3f busy=%.4f | bus nl=%.4f nc=%.4f nb=%.4f | lane empty=%.4f held=%.4f "
-              "flight=%.4f word=%.4f | chosen free %.1f" % (
-                  result["kind"], result["min_free"], result["seed"], result["bytes_per_cycle"], result["busy"],
-                  result["bus no lane"], result["bus no credit"], result["bus no beat"], result["lane empty"],
-                  result["lane fetch held"], result["lane start in flight"], result["lane word missing"],
-                  result["choice_free"]))
-    print("%.1f s" % (time.time() - begin), file=sys.stderr)
+    target = TARGET_FRACTION * TILES * args.lanes_per_tile
+    reset = args.reset_value
+
+    # stated workload
+    jobs = [("workload", args.segments, seed, min_free, 256, args)
+            for min_free in args.min_free for seed in args.seeds]
+    sweep = run_jobs(jobs, args.processes)
+    print_sweep("workload, %d segments, target %.1f bytes per cycle" % (args.segments, target),
+                sweep, args.min_free, args.seeds)
+    if args.sweep_only:
+        print("run time %.1f s" % (time.time() - begin))
+        return
+    at_reset = run_jobs([("workload", args.segments, seed, reset, 256, args) for seed in args.seeds],
+                        args.processes)
+    print_losses("workload at min_free %d, cycle shares in the window" % reset, at_reset)
+
+    # flow conflicts
+    conflict_values = [32, 40, 48, 56]
+    conflict_seeds = args.seeds[:3]
+    jobs = [("random", args.segments, seed, min_free, 64, args)
+            for min_free in conflict_values for seed in conflict_seeds]
+    print_sweep("random order over 64 flows (no exclusion)", run_jobs(jobs, args.processes),
+                conflict_values, conflict_seeds)
+
+    # random order and burst
+    print_case("random order over 256 flows, min_free %d" % reset,
+               run_jobs([("random", args.segments, seed, reset, 256, args) for seed in args.seeds],
+                        args.processes))
+    print_case("random order over 256 flows, min_free 64",
+               run_jobs([("random", args.segments, seed, 64, 256, args) for seed in args.seeds],
+                        args.processes))
+    burst = Model(workload("burst", 2 * WINDOW_MARGIN + 32, 1), reset, args.choice_bubble, args.switch_gap,
+                  args.lanes_per_tile)
+    burst.run()
+    result = burst.window()
+    spacing = [later.fetched - earlier.fetched
+               for earlier, later in zip(burst.segments[WINDOW_MARGIN:-WINDOW_MARGIN],
+                                         burst.segments[WINDOW_MARGIN + 1:-WINDOW_MARGIN + 1])]
+    print("burst of 1,460-byte request segments of one flow, min_free %d: bytes per cycle %.3f, "
+          "fetch spacing %d to %d cycles, window %d segments" % (
+              reset, result["bytes_per_cycle"], min(spacing), max(spacing), result["segments"]))
+    print("run time %.1f s" % (time.time() - begin))
 
 
 if __name__ == "__main__":
