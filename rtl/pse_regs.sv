@@ -293,13 +293,13 @@ module pse_regs
   assign status_value = {23'd0, pending_overflow, 5'd0, hold_busy, clearing_seen, idle};
 
   // commands
-  assign clear_counters = accept_write && hit_command && request_wdata[1];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_clear_all <= 1'b0;
+      clear_counters <= 1'b0;
     end else begin
       cfg_clear_all <= accept_write && hit_command && request_wdata[0];
+      clear_counters <= accept_write && hit_command && request_wdata[1];
     end
   end
 
