@@ -1,5 +1,3 @@
--- flow-state messages of one flow: dispatcher, lanes and condition unit
-
 const
   ITEMS: 4;
   LANES: 2;
@@ -9,7 +7,7 @@ const
   FETCH_DEPTH: 4;
   REPLY_DEPTH: 5;
 
-  -- decisions of the specification that the contract did not state
+  -- false gives the ordering rules as first written
   release_recorded_slots: true;
   defer_response_clear: true;
 
@@ -464,10 +462,12 @@ begin
   lane[l].context[c].started := true;
   lane[l].context[c].wait := reply_queue[0].wait;
   for k: 0..REPLY_DEPTH-2 do
-    reply_queue[k] := reply_queue[k + 1];
+    if k + 1 < reply_count then
+      reply_queue[k] := reply_queue[k + 1];
+    end;
   end;
-  undefine reply_queue[REPLY_DEPTH - 1];
   reply_count := reply_count - 1;
+  undefine reply_queue[reply_count];
 end;
 
 rule "save done reaches the dispatcher"
@@ -487,10 +487,12 @@ begin
     end;
   end;
   for k: 0..REPLY_DEPTH-2 do
-    done_queue[k] := done_queue[k + 1];
+    if k + 1 < done_count then
+      done_queue[k] := done_queue[k + 1];
+    end;
   end;
-  undefine done_queue[REPLY_DEPTH - 1];
   done_count := done_count - 1;
+  undefine done_queue[done_count];
 end;
 
 -- lanes
@@ -531,10 +533,12 @@ rule "unit takes a fetch"
 begin
   unit_fetch(fetch_queue[0]);
   for k: 0..FETCH_DEPTH-2 do
-    fetch_queue[k] := fetch_queue[k + 1];
+    if k + 1 < fetch_count then
+      fetch_queue[k] := fetch_queue[k + 1];
+    end;
   end;
-  undefine fetch_queue[FETCH_DEPTH - 1];
   fetch_count := fetch_count - 1;
+  undefine fetch_queue[fetch_count];
 end;
 
 ruleset l: lane_t do
@@ -548,10 +552,12 @@ ruleset l: lane_t do
       unit_accept(event[l].entry[0].slot, event[l].entry[0].wait);
     end;
     for k: 0..EVENT_DEPTH-2 do
-      event[l].entry[k] := event[l].entry[k + 1];
+      if k + 1 < event[l].count then
+        event[l].entry[k] := event[l].entry[k + 1];
+      end;
     end;
-    undefine event[l].entry[EVENT_DEPTH - 1];
     event[l].count := event[l].count - 1;
+    undefine event[l].entry[event[l].count];
   end;
 end;
 
