@@ -89,6 +89,7 @@ package pse_pkg;
   localparam int ROW_RSP_VALID = 79;
   localparam int ROW_RESTARTED = 80;
   localparam int ROW_MATCH = 81;
+  localparam int ROW_CLEAR_ON_SAVE = 113;
   localparam int MATCH_BITS = 32;
 
   // signature entry fields
