@@ -42,9 +42,13 @@ module pse_dispatcher_lanes
   logic [LANES-1:0] credit_q;
   logic [COUNT_BITS-1:0] free_q [LANES];
   logic [LANES-1:0] ctx_q;
-  candidate_t lane_candidate [GROUPS*GROUP_LANES];
-  candidate_t group_q [GROUP_LANES];
-  candidate_t best_q;
+  logic [LANES-1:0] eligible;
+  candidate_t [GROUPS*GROUP_LANES-1:0] lane_candidate;
+  candidate_t [GROUP_LANES-1:0] group_q;
+  candidate_t best;
+  logic best_eligible_q;
+  logic [LANE_BITS-1:0] best_lane_q;
+  logic best_ctx_q;
   logic alloc_q;
   logic alloc_before_q;
 
@@ -84,10 +88,8 @@ module pse_dispatcher_lanes
 
     assign has_word[l] = free_q[l] != '0;
 
-    assign lane_candidate[l].eligible = slot_free[2*l + int'(ctx_q[l])] && free_q[l] >= COUNT_BITS'(min_free);
-    assign lane_candidate[l].free = free_q[l];
-    assign lane_candidate[l].lane = LANE_BITS'(l);
-    assign lane_candidate[l].ctx = ctx_q[l];
+    assign eligible[l] = slot_free[2*l + int'(ctx_q[l])] && free_q[l] >= COUNT_BITS'(min_free);
+    assign lane_candidate[l] = {eligible[l], free_q[l], LANE_BITS'(l), ctx_q[l]};
   end
 
   for (genvar l = LANES; l < GROUPS*GROUP_LANES; l++) begin : g_pad
@@ -107,12 +109,19 @@ module pse_dispatcher_lanes
   end
 
   // lane choice, second stage
+  assign best = pick4(group_q[0], group_q[1], group_q[2], group_q[3]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      best_q <= '0;
+      best_eligible_q <= 1'b0;
     end else begin
-      best_q <= pick4(group_q[0], group_q[1], group_q[2], group_q[3]);
+      best_eligible_q <= best.eligible;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    best_lane_q <= best.lane;
+    best_ctx_q <= best.ctx;
   end
 
   // The choice is two cycles old. An allocation in either of those cycles changed the chosen
@@ -127,7 +136,7 @@ module pse_dispatcher_lanes
     end
   end
 
-  assign best_valid = best_q.eligible && !alloc_q && !alloc_before_q;
-  assign best_slot = {best_q.lane, best_q.ctx};
+  assign best_valid = best_eligible_q && !alloc_q && !alloc_before_q;
+  assign best_slot = {best_lane_q, best_ctx_q};
 
 endmodule

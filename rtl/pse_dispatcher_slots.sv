@@ -3,16 +3,18 @@ module pse_dispatcher_slots
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic alloc_valid,
   input  logic [SLOT_BITS-1:0] alloc_slot,
   input  logic [FLOW_BITS-1:0] alloc_flow,
   input  logic alloc_dir,
   input  logic [SEQ_BITS-1:0] alloc_seq,
-  input  logic clear_take,
+  input  logic clear_valid,
   input  logic [FLOW_BITS-1:0] clear_flow,
+  output logic clear_ready,
+  output logic clear_hold,
   output logic [SLOTS-1:0] slot_free,
-  output logic clear_free,
   output logic idle,
 
   output logic fch_valid,
@@ -33,6 +35,7 @@ module pse_dispatcher_slots
   localparam int CLEAR = SLOTS;
   localparam int ID_BITS = $clog2(ENTRIES);
   localparam int CREDIT_BITS = $clog2(FETCH_QUEUE_DEPTH + 1);
+  localparam int READY_GROUPS = (ENTRIES + 7) / 8;
 
   function automatic logic [ID_BITS-1:0] encode(input logic [ENTRIES-1:0] onehot);
     logic [ID_BITS-1:0] id;
@@ -73,6 +76,8 @@ module pse_dispatcher_slots
   logic [CREDIT_BITS-1:0] credit_q;
 
   logic [ENTRIES-1:0] busy;
+  logic clear_take_q;
+  logic [FLOW_BITS-1:0] clear_flow_q;
   logic [ENTRIES-1:0] freeing;
   logic [FLOW_BITS-1:0] new_flow;
   logic [ENTRIES-1:0] same_flow;
@@ -90,6 +95,7 @@ module pse_dispatcher_slots
   logic issue_new;
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0] ready;
+  logic [READY_GROUPS-1:0] group_ready;
   logic [ENTRIES-1:0] first_ready;
   logic grant_valid;
   logic [ENTRIES-1:0] grant;
@@ -98,6 +104,7 @@ module pse_dispatcher_slots
   logic [SEQ_BITS-1:0] held_seq;
   logic [ID_BITS-1:0] held_id;
   logic issue_valid;
+  logic fetch_clk;
 
   assign busy = held_q | issued_q;
 
@@ -124,8 +131,27 @@ module pse_dispatcher_slots
     assign freeing[e] = done_valid_q && done_id_q == ID_BITS'(e);
   end
 
+  // A posted flow clear enters its entry in the cycle after the handshake. No segment is
+  // allocated in that cycle, so the flow compare needs only a registered select.
+  assign clear_ready = !busy[CLEAR] && !clear_take_q;
+  assign clear_hold = clear_take_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_take_q <= 1'b0;
+    end else begin
+      clear_take_q <= clear_valid && clear_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_valid && clear_ready) begin
+      clear_flow_q <= clear_flow;
+    end
+  end
+
   // older entries of the new segment or flow clear
-  assign new_flow = clear_take ? clear_flow : alloc_flow;
+  assign new_flow = clear_take_q ? clear_flow_q : alloc_flow;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
     assign same_flow[e] = busy[e] && !freeing[e] && flow_q[e] == new_flow;
@@ -138,8 +164,8 @@ module pse_dispatcher_slots
   assign new_wait_response = |older_response_hit;
   assign new_older_request = encode(older_request_hit);
   assign new_older_response = encode(older_response_hit);
-  assign new_request_kind = clear_take || (alloc_valid && alloc_dir == DIR_REQUEST);
-  assign new_response_kind = clear_take || (alloc_valid && alloc_dir == DIR_RESPONSE);
+  assign new_request_kind = clear_take_q || (alloc_valid && alloc_dir == DIR_REQUEST);
+  assign new_response_kind = clear_take_q || (alloc_valid && alloc_dir == DIR_RESPONSE);
 
   // a request waits for every older entry to be free, a response for older responses to be
   // free and older requests to be issued
@@ -156,12 +182,30 @@ module pse_dispatcher_slots
   assign issue_new = alloc_valid && !new_blocked && credit_ok;
   assign ready = held_q & ~blocked;
 
+  // lowest ready entry, looked up in groups of eight to keep the chain short
+  for (genvar g = 0; g < READY_GROUPS; g++) begin : g_ready_group
+    if (8*g + 8 <= ENTRIES) begin : g_full
+      assign group_ready[g] = |ready[8*g +: 8];
+    end else begin : g_part
+      assign group_ready[g] = |ready[ENTRIES-1:8*g];
+    end
+  end
+
   always_comb begin
-    logic lower;
-    lower = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
+      logic lower;
+      lower = 1'b0;
+      for (int g = 0; g < READY_GROUPS; g++) begin
+        if (g < e / 8) begin
+          lower = lower || group_ready[g];
+        end
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (i >= (e / 8) * 8 && i < e) begin
+          lower = lower || ready[i];
+        end
+      end
       first_ready[e] = ready[e] && !lower;
-      lower = lower || ready[e];
     end
   end
 
@@ -197,19 +241,26 @@ module pse_dispatcher_slots
     end
   end
 
-  always_ff @(posedge clk) begin
+  pse_clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(issue_valid),
+    .test_enable(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (issue_new) begin
       fch_op <= 1'b0;
       fch_flow <= alloc_flow;
       fch_dir <= alloc_dir;
       fch_seq <= alloc_seq;
       fch_slot <= alloc_slot;
-    end else if (grant_valid) begin
+    end else begin
       fch_op <= first_ready[CLEAR];
       fch_flow <= held_flow;
       fch_dir <= held_dir;
       fch_seq <= held_seq;
-      fch_slot <= SLOT_BITS'(held_id);
+      fch_slot <= first_ready[CLEAR] ? '0 : SLOT_BITS'(held_id);
     end
   end
 
@@ -246,9 +297,14 @@ module pse_dispatcher_slots
     logic take_issue;
     logic take_request;
     logic take_response;
+    logic entry_clk;
+    logic [FLOW_BITS-1:0] stored_flow;
+    logic stored_response;
+    logic [ID_BITS-1:0] stored_older_request;
+    logic [ID_BITS-1:0] stored_older_response;
 
     if (e == CLEAR) begin : g_clear
-      assign take = clear_take;
+      assign take = clear_take_q;
       assign take_issue = 1'b0;
       assign take_request = 1'b1;
       assign take_response = 1'b1;
@@ -275,11 +331,34 @@ module pse_dispatcher_slots
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take) begin
-        flow_q[e] <= new_flow;
-        response_q[e] <= e != CLEAR && alloc_dir == DIR_RESPONSE;
+    // entry fields change only when the entry is taken
+    pse_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(take),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_flow <= new_flow;
+      stored_response <= e != CLEAR && alloc_dir == DIR_RESPONSE;
+      stored_older_request <= new_older_request;
+      stored_older_response <= new_older_response;
+    end
+
+    assign flow_q[e] = stored_flow;
+    assign response_q[e] = stored_response;
+    assign older_request_q[e] = stored_older_request;
+    assign older_response_q[e] = stored_older_response;
+
+    if (e < SLOTS) begin : g_seq
+      logic [SEQ_BITS-1:0] stored_seq;
+
+      always_ff @(posedge entry_clk) begin
+        stored_seq <= alloc_seq;
       end
+
+      assign seq_q[e] = stored_seq;
     end
 
     // youngest busy entry of its flow per direction
@@ -300,8 +379,6 @@ module pse_dispatcher_slots
     // wait bits
     always_ff @(posedge clk) begin
       if (take) begin
-        older_request_q[e] <= new_older_request;
-        older_response_q[e] <= new_older_response;
         wait_request_q[e] <= new_wait_request;
         wait_request_issue_q[e] <= new_wait_request_issue;
         wait_response_q[e] <= new_wait_response;
@@ -319,16 +396,7 @@ module pse_dispatcher_slots
     end
   end
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_seq
-    always_ff @(posedge clk) begin
-      if (alloc_valid && alloc_slot == SLOT_BITS'(s)) begin
-        seq_q[s] <= alloc_seq;
-      end
-    end
-  end
-
   assign slot_free = ~busy[SLOTS-1:0];
-  assign clear_free = !busy[CLEAR];
   assign idle = busy == '0 && credit_q == CREDIT_BITS'(FETCH_QUEUE_DEPTH) && !fch_valid;
 
 endmodule
