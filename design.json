@@ -1,0 +1,110 @@
+{
+  "top": "pse_top",
+  "files": [
+    "rtl/pse_pkg.sv",
+    "rtl/pse_apb_slave.sv",
+    "rtl/pse_clock_gate.sv",
+    "rtl/pse_condition.sv",
+    "rtl/pse_condition_arbiter.sv",
+    "rtl/pse_condition_config.sv",
+    "rtl/pse_condition_decide.sv",
+    "rtl/pse_condition_lowest.sv",
+    "rtl/pse_condition_output.sv",
+    "rtl/pse_condition_pending.sv",
+    "rtl/pse_condition_pipeline.sv",
+    "rtl/pse_condition_queue.sv",
+    "rtl/pse_dispatcher.sv",
+    "rtl/pse_dispatcher_lanes.sv",
+    "rtl/pse_dispatcher_slots.sv",
+    "rtl/pse_egress.sv",
+    "rtl/pse_lane.sv",
+    "rtl/pse_lane_events.sv",
+    "rtl/pse_ram_class.sv",
+    "rtl/pse_ram_flow.sv",
+    "rtl/pse_ram_payload.sv",
+    "rtl/pse_ram_transition.sv",
+    "rtl/pse_regfile_pending.sv",
+    "rtl/pse_regs.sv",
+    "rtl/pse_reset_sync.sv",
+    "rtl/pse_station.sv",
+    "rtl/pse_sync.sv",
+    "rtl/pse_tile.sv",
+    "rtl/pse_tile_events.sv",
+    "rtl/pse_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pse_tb",
+    "files": [
+      "tb/pse_ref_pkg.sv",
+      "tb/pse_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=burst",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_min +seed=3",
+      "+test=egress_hold",
+      "+test=tables",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/pse_ref_pkg.sv",
+  "macros": [
+    "pse_tile",
+    "pse_condition",
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "flow/constraints/top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
