@@ -24,3 +24,4 @@ early: place-tile
 
 -include model/murphi/model.mk
 -include flow/flow.mk
+-include scripts/checks.mk

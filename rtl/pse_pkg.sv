@@ -27,7 +27,7 @@ package pse_pkg;
   localparam int MIN_FREE_RESET = 48;
 
   // scan chains
-  localparam int TILE_SCAN_CHAINS = 4;
+  localparam int TILE_SCAN_CHAINS = 5;
   localparam int COND_SCAN_CHAINS = 6;
   localparam int TOP_OWN_SCAN_CHAINS = 6;
   localparam int TOP_SCAN_CHAINS = TOP_OWN_SCAN_CHAINS + TILES * TILE_SCAN_CHAINS + COND_SCAN_CHAINS;

@@ -23,7 +23,7 @@ source [file join [file dirname [info script]] derates.sdc]
 set core_outside [at_mean_arrival clk]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 28} {incr chain} {
+for {set chain 0} {$chain < 32} {incr chain} {
   if {$chain == 5} continue
   lappend core_scan_in [get_ports "scan_in[$chain]"]
   lappend core_scan_out [get_ports "scan_out[$chain]"]

@@ -1,0 +1,313 @@
+Ongara-PSE own checks
+=====================
+
+Each level of Ongara-PSE (``tile``, ``condition`` and ``top``) is signed off by the sign-off command. Some targets of
+the requirements lie outside what that command measures: the utilization of the partitions and the width of the top's
+channels, the SLVT share, the reserved M7 tracks of the top, the scan chains, and unknown values at the control outputs
+after reset. The scripts below measure them on the RTL and on the databases that the flow leaves under ``build/``.
+
+Every script prints one line that starts with its name and says PASS or FAIL, and exits with a non-zero status on
+FAIL. A check that cannot run fails: a missing tool, file, database or section, an unparsed line, a crash of the
+simulator or a time-out. Scratch files go to ``build/own_checks/``.
+
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 20 22 30 28
+
+   * - Check
+     - Make target
+     - Reads
+     - Passes when
+   * - ``scripts/reset_xcheck.sh LEVEL``
+     - ``check-reset-LEVEL``
+     - RTL, macro models, clock-gate model
+     - no control output is X or Z at any clk cycle of the 1,000 ns after reset
+   * - ``scripts/check_slvt.tcl``
+     - ``check-slvt-LEVEL``
+     - the level's placed database
+     - SLVT cells are at most 28% of the standard cells
+   * - ``scripts/check_utilization.tcl``
+     - ``check-utilization``
+     - the top's and each partition's placed database
+     - each partition is within 2 points of its utilization target, every channel is at most 12 um wide
+   * - ``scripts/check_reserved_m7.tcl``
+     - ``check-reserved-m7``
+     - the routed top database
+     - no M7 shape of any kind lies in a reserved band
+   * - ``scripts/scan_shift_sim.sh LEVEL``
+     - ``scan-sim-LEVEL``
+     - the level's placed database (or a netlist), its chain list, and for the top the partitions' as well
+     - every chain shifts the pattern to ``scan_out`` after exactly its listed length
+
+The targets are in ``scripts/checks.mk``, which the Makefile includes. They take the databases through variables
+(``CHECK_DB_tile``, ``CHECK_DB_condition``, ``CHECK_DB_top``, ``CHECK_ROUTED_TOP``), never as prerequisites, so that
+a check never starts the flow. The defaults are the placed databases ``build/LEVEL/stages/3_detail.odb`` and the
+routed top ``build/top/stages/6_final.odb``. The Tcl checks read their database from ``PSE_CHECK_DB``, for example::
+
+    PSE_CHECK_DB=build/tile/stages/3_detail.odb openroad -exit -no_init -no_splash scripts/check_slvt.tcl
+
+
+Reset X check
+-------------
+
+The level's RTL is simulated in Icarus (``iverilog -g2012``) with the macro models in ``macros/`` and the clock-gate
+model ``tb/cells/ICGx2_ASAP7_75t_L.sv``. Nothing is initialized, so every flop, latch and memory word starts at X.
+``clk`` runs at 1 ns from time 0, and at the top ``apb_pclk`` runs at 10 ns with its first rising edge at 3.3 ns.
+``rst_n`` and ``apb_presetn`` are low from 0 to 40 ns, the minimum length in the specification (Minimum reset
+lengths), which gives four ``apb_pclk`` edges and 40 ``clk`` edges. A partition's ``rst_n`` is held low for the same
+40 ns. Every input is held idle: valid, select, enable, write and request inputs low, data, address and bus inputs 0,
+``egr_tready`` and ``vrd_ready`` high, ``scan_en`` low and ``tile_index`` 3.
+
+The control outputs are sampled at every falling ``clk`` edge from 40 to 1,040 ns, which covers the 256-cycle row
+clear of the condition unit. A sample fails when any bit is X or Z. Data buses are not judged.
+
+.. list-table:: Control outputs
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Level
+     - Outputs
+   * - top
+     - ``ing_tready``, ``egr_tvalid``, ``apb_pready``, ``apb_pslverr``, ``scan_out``
+   * - tile
+     - ``seg_credit``, ``evt_valid``, ``tbl_rvalid``, ``cfg_idle``, ``scan_out``
+   * - condition
+     - ``evt_credit``, ``fch_credit``, ``rep_valid``, ``rep_done_valid``, ``vrd_valid``, ``cfg_clearing``,
+       ``cfg_idle``, ``cfg_count``, ``scan_out``
+
+Icarus compiles every RTL file without a message. The script fails if it reports an unsupported construct
+(``sorry``). Note that RTL simulation is optimistic about X: an ``if`` or ``case`` on an unknown condition takes one
+branch, so an X that only reaches a control output through such a decision is not seen. The check therefore shows
+that the reset reaches every state that drives a control output, not that the netlist is free of X.
+
+
+SLVT share
+----------
+
+The script counts the standard-cell instances of one database by the suffix of their master (``_L``, ``_R``,
+``_SL``). Ties and clock gates count. Blocks, memories and the physical-only cells (tap, fill and decap, which are
+spacer and well-tap cells in the LEF) do not. A master without a known suffix fails the check. Each level is judged
+alone, and a design in which every level holds at most 28% also holds at most 28% as a whole.
+
+
+Utilization and channels
+------------------------
+
+Utilization is the area of every instance (cells, taps and macros, but no fill or decap) over the core area of the
+level's own placed database. The targets are those of the requirements (Targets): 54% for a tile and 52% for the
+condition unit, within 2 points. Given the top's database, the script reads each partition's database
+(``PSE_TILE_DB`` and ``PSE_CONDITION_DB``, by default beside the top's under ``build/``) and fails if its die is not
+the size of the block placed at the top. Given a partition's database, it judges that partition alone.
+
+The channels are the free space of the top's die outside the placed blocks. The die is cut into a grid at every block
+edge, and every maximal free rectangle of grid cells is reported with its shorter side as its width. No rectangle may
+be wider than 12 um, so that no free square over 12 um fits anywhere, at crossings and in the pockets beside the
+condition unit too. A block that abuts the die edge leaves no channel there.
+
+
+Reserved M7 tracks
+------------------
+
+The bands are 10 um wide at a 30 um pitch, from 10 um east of the die's west edge, across the whole die height, and
+the last one is clipped at the east edge. On a die 200.016 um wide they lie at 10, 40, 70, 100, 130, 160 and 190 um.
+The script looks at every M7 shape of the routed top: signal wires and the M7 boxes of their vias, special wires and
+special vias, pins, obstructions of every kind (routing blockages included), fill, and the M7 pins and obstructions
+of every instance's master. A shape fails if it overlaps a band by any amount (touching its edge is allowed). A
+database without any routed net fails, because the check is meant for the routed top.
+
+Note that the top's floorplan places an M7 routing blockage over each band, and these count as obstructions here. On
+the placed top they are the only M7 shapes in the bands (seven). They must be gone from the routed top that is
+handed over, or this check fails on them.
+
+
+Scan shift simulation
+---------------------
+
+The netlist of the level is written from its database by ``write_verilog`` (tap, fill and decap cells left out) into
+``build/own_checks/scan_LEVEL/``. A netlist can be given instead of the database. At the top, the netlists of the
+partitions are written the same way, so that the simulation runs through all three levels.
+
+``scripts/scan_chain_trace.py`` follows each ``scan_out[i]`` back through buffers, inverters, scan flops (from
+``QN`` to ``SI``) and partition instances to the scan input that feeds it. A chain fails if it ends anywhere else, if
+a net on it has no driver or more than one, or if its flops differ in number or order from the chain list
+(``build/LEVEL/scan_chains.txt``, and a partition's own list for the top's chains through that partition). The trace
+also counts the inversions on the chain. Every ASAP7 scan flop (``SDFHx*``) has only ``QN``, so a chain inverts once
+per flop and once per inverter.
+
+The simulation runs in Icarus. The cell models are written by Yosys (``read_liberty``) from the functions in the kit's
+typical-corner Liberty files of the LVT, RVT and SLVT cells, so that every cell of the netlist has a model with its
+own name (the kit's Verilog models cover the RVT cells only). They are written once into ``build/own_checks/cells/``.
+The clock gate, whose latch ``read_liberty`` leaves out, uses ``tb/cells/ICGx2_ASAP7_75t_L.sv``, and the memories use
+``macros/``. The flop models update on the clock edge with non-blocking assignments, so clock gates and
+buffers in the clock path cannot cause a race in the zero-delay simulation.
+
+With ``scan_en`` high, both clocks are driven from one 10 ns shift clock. Each chain gets ``0011`` repeated until the
+longest chain is full, then zeros until every chain holds zeros, then a single one at a cycle of its own (seven
+cycles apart from chain to chain), then zeros again. At every cycle from the chain's length on, ``scan_out`` must
+equal the bit driven exactly that many shift clocks earlier, inverted if the chain inverts an odd number of times.
+The walking one catches a chain whose length is wrong by a multiple of four, and its offset catches two chains that
+are swapped. Other inputs are left open, so the functional logic carries X, which the scan path must not pick up.
+
+The check proves the connection, order, length and inversion of every chain. It does not prove shift timing, which
+the sign-off command times in the shift mode.
+
+
+Results
+-------
+
+On the placed databases (``3_detail.odb``) and the RTL at the time of writing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 56
+
+   * - Check
+     - Level
+     - Result
+     - Figures
+   * - reset X check
+     - top
+     - PASS
+     - 5 outputs defined in all 1,000 samples
+   * - reset X check
+     - tile
+     - PASS
+     - 5 outputs defined in all 1,000 samples
+   * - reset X check
+     - condition
+     - PASS
+     - 9 outputs defined in all 1,000 samples
+   * - SLVT share
+     - top
+     - PASS
+     - 0 of 20,212 standard cells (LVT 8,540, RVT 11,672)
+   * - SLVT share
+     - tile
+     - PASS
+     - 0 of 27,744 standard cells (LVT 5,965, RVT 21,779)
+   * - SLVT share
+     - condition
+     - PASS
+     - 0 of 21,946 standard cells (LVT 8,234, RVT 13,712)
+   * - utilization
+     - tile
+     - FAIL
+     - 58.6% (14,532 of 24,787 um2), target 54%
+   * - utilization
+     - condition
+     - FAIL
+     - 59.6% (9,430 of 15,833 um2), target 52%
+   * - channels
+     - top
+     - PASS
+     - 7 channels, widest 11.880 um
+   * - reserved M7 tracks
+     - top
+     - not run
+     - no routed top yet
+   * - scan shift
+     - tile
+     - PASS
+     - 4 chains of 1,192 and 1,193 flops, 2,433 or more bits checked each
+   * - scan shift
+     - condition
+     - PASS
+     - 6 chains of 816 and 817 flops
+   * - scan shift
+     - top
+     - FAIL
+     - 27 of 28 chains shift correctly; chain 0 has two drivers on ``scan_out[0]`` in the written netlist
+
+At synthesis the partitions' cells and macros fill 54.8% (tile) and 55.0% (condition unit) of the same core areas.
+Scan flops, port buffers and repair add the rest by placement.
+
+Chain 0 of the top fails in the netlist, not in the database. Synthesis gives the constant 0 that ties the RTL's own
+``scan_out[0]`` and several ``tile_index`` bits one net, named ``scan_out[0]``. Stitching moves the port to the chain's
+last flop and keeps the old net because it still has loads, under the port's name. ``write_verilog`` then writes both
+that tie net and the port as ``scan_out[0]``, so the written netlist drives the port from a ``TIELOx1`` and from the
+chain at once.
+
+
+Seen to fail
+------------
+
+Each check was run once on a bad input, made under ``build/own_checks/`` and not kept in the repository.
+
+Reset X check. A copy of ``rtl/`` had the reset of the egress queue's count (``count_q <= '0;`` in
+``pse_egress.sv``) deleted::
+
+    cp -r rtl build/own_checks/bad_rtl    # then delete that line
+    scripts/reset_xcheck.sh top build/own_checks/bad_rtl
+
+It printed::
+
+    reset_xcheck: egr_tvalid unknown from 45.0 ns, in 995 of 1000 samples
+    reset_xcheck top: FAIL, 1 control outputs unknown after reset
+
+SLVT share. A copy of the tile's database had two of every five standard cells swapped to their SLVT twins
+(``swapMaster`` after ``read_lef`` of ``asap7sc7p5t_28_SL_1x_220121a.lef``) and was written to
+``build/own_checks/faults/tile_slvt.odb``::
+
+    PSE_CHECK_DB=build/own_checks/faults/tile_slvt.odb openroad -exit -no_init -no_splash scripts/check_slvt.tcl
+
+It printed::
+
+    check_slvt: FAIL, build/own_checks/faults/tile_slvt.odb: 11097 of 27744 standard cells are SLVT (40.00%,
+    limit 28%; LVT 3577, RVT 13070; 2863 fill, tap and decap cells not counted)
+
+Utilization and channels. The partitions fail on the real databases (see Results). For the channels, a copy of the
+top's database had ``u_tile3`` moved from y = 11.88 um down to the die edge, which joins channels 3 and 4 into one,
+and was written to ``build/own_checks/faults/top/stages/3_detail.odb``::
+
+    PSE_CHECK_DB=build/own_checks/faults/top/stages/3_detail.odb PSE_TILE_DB=build/tile/stages/3_detail.odb \
+      PSE_CONDITION_DB=build/condition/stages/3_detail.odb openroad -exit -no_init -no_splash \
+      scripts/check_utilization.tcl
+
+It printed, besides the two utilization faults::
+
+    fault: channel x 0.000 to 200.016, y 127.440 to 151.200 um: 23.760 um wide, over 12.0 um
+    check_utilization: FAIL, 3 faults; 2 partitions, 6 channels, widest 23.760 um (limit 12 um)
+
+Reserved M7 tracks. Two databases were built in OpenROAD from the ASAP7 technology LEF alone, each a 100 x 50 um block
+(bands at 10, 40 and 70 um) with an M7 wire, an M6 wire that climbs to M7 through ``VIA67``, an M7 supply strap, an
+M7-M8 supply via, an M7 pin, an M7 routing blockage and an M7 fill shape, plus a second M7 wire at x = 55 um. In
+``m7_pass.odb`` every shape lies in a gap between bands. In ``m7_fail.odb`` each of the seven lies in a band (the wire
+at x = 15 um, the via at 45 um, the strap at 74 um and so on)::
+
+    PSE_CHECK_DB=build/own_checks/m7/m7_pass.odb openroad -exit -no_init -no_splash scripts/check_reserved_m7.tcl
+    PSE_CHECK_DB=build/own_checks/m7/m7_fail.odb openroad -exit -no_init -no_splash scripts/check_reserved_m7.tcl
+
+They printed::
+
+    check_reserved_m7: PASS, no M7 shape in the 3 reserved bands (8 M7 shapes, 3 routed nets)
+    check_reserved_m7: FAIL, 7 M7 shapes in the 3 reserved bands (1 wire, 1 via, 1 special-via, 1 special-wire,
+    1 pin, 1 obstruction, 1 fill)
+
+Scan shift simulation. In a copy of the tile's written netlist, the scan enable of flop 600 of chain 1
+(``u_lane0.u_events.entry[1][22]$_DFFE_PP_``) was tied low (``.SE(1'b0)``). The trace still passes, because the
+chain's wiring is intact, and the simulation fails::
+
+    scripts/scan_shift_sim.sh tile build/own_checks/faults/pse_tile_se_fault.v
+
+It printed::
+
+    scan_shift_sim: chain 1 length 1193 inversions odd: 2433 bits checked, 2433 mismatches
+    scan_shift_sim tile: FAIL, 1 chains shifted wrongly, see .../scan_tile/sim.log
+
+The top's chain 0 (see Results) shows the trace failing on a real netlist::
+
+    scan trace: chain 0: pse_top: net scan_out[0] on the path from scan_out[0] has 2 drivers
+
+
+Limitations
+-----------
+
+- The reset check is an RTL simulation with idle inputs and both resets together from power-up. Resets alone and in
+  traffic are the testbench's runs.
+- The utilization tolerance of 2 points is this project's reading of "about" in the requirements. The targets hold
+  at RTL freeze, and later stages add area.
+- The scan simulation and the chain list must come from the same flow run. A database written while the flow reruns a
+  level can differ from the list, and the trace then fails on the flop order.
+- The scan simulation of the top takes about 8 minutes in Icarus, a partition about 1 minute.
+- The placed databases have no clock tree yet. Once the flow writes the routed netlists, the scan simulation should
+  be run on them (``scan-sim-LEVEL CHECK_DB_LEVEL=...``).
