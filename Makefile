@@ -17,10 +17,10 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; \
 	done
 
-early: place-tile
-	$(SIGNOFF) run signoff/tile.toml --early build/tile/3_place.odb
-	$(SIGNOFF) run signoff/condition.toml --early build/condition/1_synth.v
-	$(SIGNOFF) run signoff/top.toml --early build/top/1_synth.v
+early: place-tile synth-condition synth-top
+	$(SIGNOFF) run signoff/tile.toml --early build/tile/stages/3_detail.odb
+	$(SIGNOFF) run signoff/condition.toml --early build/condition/synth/pse_condition.v
+	$(SIGNOFF) run signoff/top.toml --early build/top/synth/pse_top.v
 
 -include model/murphi/model.mk
 -include flow/flow.mk

@@ -2,7 +2,7 @@ include = "signoff/condition.limits.toml"
 design = "designs/condition.json"
 
 [files]
-synth = "build/condition/1_synth.v"
+synth = "build/condition/synth/pse_condition.v"
 odb = "build/condition/final.odb"
 gds = "build/condition/final.gds"
 

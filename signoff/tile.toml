@@ -2,7 +2,7 @@ include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
 [files]
-synth = "build/tile/1_synth.v"
+synth = "build/tile/synth/pse_tile.v"
 odb = "build/tile/final.odb"
 gds = "build/tile/final.gds"
 

@@ -32,18 +32,25 @@ set_input_delay {*}$core_outside -min 0 [get_ports egr_tready]
 set_output_delay {*}$core_outside -max 550 [get_ports {egr_tvalid egr_tdata*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {egr_tvalid egr_tdata*}]
 
-# scan ports carry no function in this mode; a loose budget keeps them timed
-set_input_delay {*}$core_outside -max 400 [get_ports {scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in*}]
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out*}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
+# scan ports carry no function in this mode; a loose budget keeps them timed, chain 5 against apb_pclk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  if {$chain == 5} continue
+  lappend core_scan_in [get_ports "scan_in[$chain]"]
+  lappend core_scan_out [get_ports "scan_out[$chain]"]
+}
+set_input_delay {*}$core_outside -max 400 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 400 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # apb, south edge
 set apb_outside [at_mean_arrival apb_pclk]
-set_input_delay {*}$apb_outside -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
-set_output_delay {*}$apb_outside -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* scan_in[5]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* scan_in[5]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[5]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[5]}]
 
 # asynchronous resets reach only their synchronizers; bounded, no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]

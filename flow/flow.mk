@@ -1,0 +1,167 @@
+PSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(PSE_ROOT)/build
+FLOW_THREADS ?= 8
+
+# cells and threshold voltages
+FLOW_VT ?= LVT RVT
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# levels
+FLOW_DESIGN_tile := pse_tile
+FLOW_DESIGN_condition := pse_condition
+FLOW_DESIGN_top := pse_top
+FLOW_MACROS_tile := fakeram7_64x256 fakeram7_256x32 fakeram_256x64
+FLOW_MACROS_condition := fakeram_256x128 fakeregfile_64x64
+FLOW_MACROS_top :=
+FLOW_BLOCKS_top := tile condition
+
+# sources, which a run may point elsewhere (FLOW_RTL_tile=...)
+FLOW_RTL ?= $(sort $(wildcard $(PSE_ROOT)/rtl/*.sv))
+FLOW_RTL_tile ?= $(FLOW_RTL)
+FLOW_RTL_condition ?= $(FLOW_RTL)
+FLOW_RTL_top ?= $(FLOW_RTL)
+FLOW_SDC_tile ?= $(PSE_ROOT)/flow/constraints/tile_func.sdc
+FLOW_SDC_condition ?= $(PSE_ROOT)/flow/constraints/condition_func.sdc
+FLOW_SDC_top ?= $(PSE_ROOT)/flow/constraints/top_func.sdc
+FLOW_SDC_COMMON := $(PSE_ROOT)/flow/constraints/derates.sdc /opt/signoff/sdc.tcl
+
+FLOW_STAGES := floorplan macros pins taps grid scan place detail
+FLOW_DB_floorplan := 2_1_floorplan
+FLOW_DB_macros := 2_2_macros
+FLOW_DB_pins := 2_3_pins
+FLOW_DB_taps := 2_4_taps
+FLOW_DB_grid := 2_5_grid
+FLOW_DB_scan := 2_6_scan
+FLOW_DB_place := 3_place
+FLOW_DB_detail := 3_detail
+FLOW_PREVIOUS_floorplan := synth
+FLOW_PREVIOUS_macros := floorplan
+FLOW_PREVIOUS_pins := macros
+FLOW_PREVIOUS_taps := pins
+FLOW_PREVIOUS_grid := taps
+FLOW_PREVIOUS_scan := grid
+FLOW_PREVIOUS_place := scan
+FLOW_PREVIOUS_detail := place
+
+FLOW_SCRIPTS := $(PSE_ROOT)/flow/scripts
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Inputs of each stage, besides the stamp of the stage before. A stage is redone when the hash over these
+# files' contents and its settings changes, never because of a file's date.
+flow_inputs_synth = $(FLOW_RTL_$(1)) $(wildcard $(PSE_ROOT)/flow/$(1)/config.mk $(PSE_ROOT)/flow/$(1)/canonicalize.tcl) \
+  $(PSE_ROOT)/flow/synth.mk $(FLOW_SDC_$(1))
+flow_inputs_floorplan = $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(PSE_ROOT)/flow/$(1)/floorplan.tcl \
+  $(PSE_ROOT)/flow/$(1)/settings.tcl \
+  $(FLOW_SDC_$(1)) $(FLOW_SDC_COMMON) $(call flow_block_views,$(1))
+flow_inputs_macros = $(FLOW_SCRIPTS)/macros.tcl $(PSE_ROOT)/flow/$(1)/macros.tcl
+flow_inputs_pins = $(FLOW_SCRIPTS)/pins.tcl
+flow_inputs_taps = $(FLOW_SCRIPTS)/taps.tcl
+flow_inputs_grid = $(FLOW_SCRIPTS)/grid.tcl $(PSE_ROOT)/flow/$(1)/grid.tcl $(FLOW_SCRIPTS)/partition_grid.tcl
+flow_inputs_scan = $(FLOW_SCRIPTS)/scan.tcl
+flow_inputs_place = $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/regions.tcl)
+flow_inputs_detail = $(FLOW_SCRIPTS)/detail.tcl
+flow_settings = $(FLOW_VT) | $(FLOW_DONT_USE) | $(FLOW_THREADS)
+
+# views of a placed level, and those of the hardened blocks that a level instantiates
+flow_block_views_of = $(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1)).lef \
+  $(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1))_slow.lib $(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1))_fast.lib
+flow_block_views = $(foreach block,$(FLOW_BLOCKS_$(1)),$(call flow_block_views_of,$(block)))
+
+flow_environment = PSE_ROOT=$(PSE_ROOT) PSE_LEVEL=$(1) PSE_DESIGN=$(FLOW_DESIGN_$(1)) PSE_BUILD=$(FLOW_BUILD)/$(1) \
+  PSE_STAGE_DIR=$(FLOW_BUILD)/$(1)/stages PSE_PLATFORM=$(FLOW_PLATFORM) PSE_VT="$(FLOW_VT)" \
+  PSE_MACROS="$(FLOW_MACROS_$(1))" PSE_DONT_USE="$(FLOW_DONT_USE)" PSE_SDC=$(FLOW_SDC_$(1)) \
+  PSE_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v \
+  PSE_BLOCK_LEFS="$(filter %.lef,$(call flow_block_views,$(1)))" \
+  PSE_BLOCK_LIBS_SLOW="$(filter %_slow.lib,$(call flow_block_views,$(1)))" \
+  PSE_BLOCK_LIBS_FAST="$(filter %_fast.lib,$(call flow_block_views,$(1)))"
+
+# openroad in batch, with a fixed thread count so that runs repeat exactly
+flow_openroad = mkdir -p $(FLOW_BUILD)/$(1)/stages $(FLOW_BUILD)/$(1)/logs && start=$$(date +%s) && \
+  { env $(call flow_environment,$(1)) $(4) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+    $(3) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/$(2).log; false; }; } && \
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/times.txt
+
+# one target of the stock flow, with this project's design and cell settings
+flow_orfs = start=$$(date +%s) && $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PSE_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1)/orfs NUM_CORES=$(FLOW_THREADS) PSE_ROOT=$(PSE_ROOT) \
+  PSE_RTL_FILES="$(FLOW_RTL_$(1))" ASAP7_USE_VT="$(FLOW_VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  $(2) > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/$(3).log; false; } && \
+  echo "$(3) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/times.txt
+
+FORCE:
+
+define flow_level
+# Synthesis reads every source file, so it first writes a canonical form of the level's own design; the netlist
+# is redone only when that form, or a setting, changes.
+$(FLOW_BUILD)/$(1)/stamps/sources.hash: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(call flow_settings,$(1))"; cat $(call flow_inputs_synth,$(1)); } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
+
+$(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil: $(FLOW_BUILD)/$(1)/stamps/sources.hash
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@$$(call flow_orfs,$(1),do-yosys-canonicalize,canonicalize)
+
+$(FLOW_BUILD)/$(1)/stamps/synth.hash: $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_1_yosys_canonicalize.rtlil FORCE
+	@{ echo "$(call flow_settings,$(1))"; cat $$< $(filter-out $(FLOW_RTL_$(1)),$(call flow_inputs_synth,$(1))); } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
+
+$(foreach stage,$(FLOW_STAGES),
+$(FLOW_BUILD)/$(1)/stamps/$(stage).hash: $(FLOW_BUILD)/$(1)/stamps/$(FLOW_PREVIOUS_$(stage)).hash $(call flow_inputs_$(stage),$(1)) FORCE
+	@{ cat $$<; cat $(call flow_inputs_$(stage),$(1)); } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
+)
+
+# synthesis in the stock flow
+$(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v: $(FLOW_BUILD)/$(1)/stamps/synth.hash
+	@mkdir -p $$(@D)
+	@echo "synth $(1)"
+	@$$(call flow_orfs,$(1),do-yosys,synth)
+	@cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	@cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth/
+
+$(FLOW_BUILD)/$(1)/stages/$(FLOW_DB_floorplan).odb: $(FLOW_BUILD)/$(1)/stamps/floorplan.hash $(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v
+	@echo "floorplan $(1)"
+	@$$(call flow_openroad,$(1),floorplan,$(FLOW_SCRIPTS)/floorplan.tcl)
+
+$(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)),
+$(FLOW_BUILD)/$(1)/stages/$(FLOW_DB_$(stage)).odb: $(FLOW_BUILD)/$(1)/stamps/$(stage).hash $(FLOW_BUILD)/$(1)/stages/$(FLOW_DB_$(FLOW_PREVIOUS_$(stage))).odb
+	@echo "$(stage) $(1)"
+	@$$(call flow_openroad,$(1),$(stage),$(FLOW_SCRIPTS)/$(stage).tcl)
+)
+
+$(FLOW_BUILD)/$(1)/stamps/image.hash: $(FLOW_BUILD)/$(1)/stamps/detail.hash $(FLOW_SCRIPTS)/image.tcl FORCE
+	@{ cat $$<; cat $(FLOW_SCRIPTS)/image.tcl; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
+
+$(FLOW_BUILD)/$(1)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/stamps/image.hash $(FLOW_BUILD)/$(1)/stages/3_detail.odb
+	@echo "image $(1)"
+	@$$(call flow_openroad,$(1),image,$(FLOW_SCRIPTS)/image.tcl,QT_QPA_PLATFORM=offscreen)
+
+# views of the placed level for the one above, one corner a session
+$(FLOW_BUILD)/$(1)/stamps/abstract.hash: $(FLOW_BUILD)/$(1)/stamps/detail.hash $(FLOW_SCRIPTS)/abstract.tcl FORCE
+	@{ cat $$<; cat $(FLOW_SCRIPTS)/abstract.tcl; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
+
+$(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1)).lef $(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1))_slow.lib &: $(FLOW_BUILD)/$(1)/stamps/abstract.hash $(FLOW_BUILD)/$(1)/stages/3_detail.odb
+	@echo "abstract $(1), slow corner"
+	@$$(call flow_openroad,$(1),abstract_slow,$(FLOW_SCRIPTS)/abstract.tcl,PSE_CORNER=slow PSE_NO_DRIVER=1)
+
+$(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1))_fast.lib: $(FLOW_BUILD)/$(1)/stamps/abstract.hash $(FLOW_BUILD)/$(1)/stages/3_detail.odb
+	@echo "abstract $(1), fast corner"
+	@$$(call flow_openroad,$(1),abstract_fast,$(FLOW_SCRIPTS)/abstract.tcl,PSE_CORNER=fast PSE_NO_DRIVER=1)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
+abstract-$(1): $(call flow_block_views_of,$(1))
+synth-$(1): $(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v
+floorplan-$(1): $(FLOW_BUILD)/$(1)/stages/2_5_grid.odb
+place-$(1): $(FLOW_BUILD)/$(1)/stages/3_detail.odb $(FLOW_BUILD)/$(1)/$(1)_placed.png
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/stages/3_detail.odb
+	@$$(call flow_openroad,$(1),check_floorplan,$(PSE_ROOT)/scripts/check_floorplan.tcl)
+clean-$(1):
+	rm -rf $(FLOW_BUILD)/$(1)/stages $(FLOW_BUILD)/$(1)/stamps $(FLOW_BUILD)/$(1)/synth $(FLOW_BUILD)/$(1)/orfs \
+	  $(FLOW_BUILD)/$(1)/abstract $(FLOW_BUILD)/$(1)/logs
+endef
+
+$(foreach level,tile condition top,$(eval $(call flow_level,$(level))))

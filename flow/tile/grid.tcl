@@ -1,0 +1,1 @@
+source $::env(PSE_ROOT)/flow/scripts/partition_grid.tcl

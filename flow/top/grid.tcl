@@ -1,0 +1,21 @@
+# Channel rows (M1 and M2 rails) and the blocks' M6 supply pins join M7 straps, which stand only in the gaps between
+# the reserved bands: two pairs in every gap but the first, 3 um in from its sides. An M8 and M9 mesh covers the die.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 30.0 -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 30.0 -offset 23.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# blocks: their M6 supply pins meet the M7 straps above them
+set block_masters {}
+foreach block [find_macros] {
+  lappend block_masters [[$block getMaster] getName]
+}
+define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [lsort -unique $block_masters] -halo {0 0 0 0}
+add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,28 @@
+# Tiles span the full width, and tiles 2 and 3 are mirrored about x so that their bus pins face the hub. The
+# condition unit is centred between its pockets.
+proc place_block {name x y orient} {
+  set found [find_instances $name]
+  if {[llength $found] != 1} {
+    error "expected one instance $name, found [llength $found]"
+  }
+  set inst [lindex $found 0]
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  puts [format "%-12s %-3s at (%8.3f, %8.3f)" $name $orient $x $y]
+}
+
+set y [expr {$die_height - $tile_height}]
+place_block u_tile0 0 $y R0
+
+set y [expr {$y - $channel - $tile_height}]
+place_block u_tile1 0 $y R0
+
+set y [expr {$y - $channel - $condition_height}]
+place_block u_condition $pocket $y R0
+
+set y [expr {$y - $channel - $tile_height}]
+place_block u_tile2 0 $y MX
+
+set y [expr {$y - $channel - $tile_height}]
+place_block u_tile3 0 $y MX

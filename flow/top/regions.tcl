@@ -1,0 +1,107 @@
+# Each unit of the top is placed in its channel or pocket, following the plan: the stations for tile 0 in
+# channel 0, the dispatcher's slot table with the reset stations in channel 1, its ingress registers and segment
+# bus source in the west pocket beside the ingress pins, its lane scheduler and the register block in channel 2,
+# egress in the east pocket beside the egress pins, the stations for tile 3 in channel 3 and the APB slave in
+# channel 4. Each region is one rectangle, because the global placer bounds a region by its outline and would
+# otherwise spread cells over the condition unit. The regions guide global placement only and are removed after it.
+
+set bottoms {}
+set y 0.0
+foreach height [list $tile_height $tile_height $condition_height $tile_height $tile_height] {
+  lappend bottoms $y
+  set y [expr {$y + $channel + $height}]
+}
+lassign $bottoms channel4 channel3 channel2 channel1 channel0
+set condition_bottom [expr {$channel2 + $channel}]
+
+# each region is the row area of its channel or pocket, so that the placer's density holds in the rows
+set unit_regions [list \
+  channel0 [list 0 [expr {$channel0 + $halo}] $die_width [expr {$channel0 + $channel - $halo}]] \
+  channel1 [list 0 [expr {$channel1 + $halo}] $die_width [expr {$channel1 + $channel - $halo}]] \
+  west_pocket [list 0 [expr {$condition_bottom - $halo}] [expr {$pocket - $halo}] [expr {$channel1 + $halo}]] \
+  channel2 [list 0 [expr {$channel2 + $halo}] $die_width [expr {$condition_bottom - $halo}]] \
+  east_pocket [list [expr {$die_width - $pocket + $halo}] [expr {$condition_bottom - $halo}] $die_width [expr {$channel1 + $halo}]] \
+  channel3 [list 0 [expr {$channel3 + $halo}] $die_width [expr {$channel3 + $channel - $halo}]] \
+  channel4 [list 0 [expr {$channel4 + $row_margin}] $die_width [expr {$channel4 + $channel - $halo}]]]
+
+# instance name prefixes (the longest that matches wins) and their regions; port buffers go to the region nearest
+# their port, and the rest to channel 1
+set unit_of {
+  g_hop[0] channel0
+  g_tile_reset[0] channel0
+  u_dispatcher/u_slots channel1
+  g_tile_reset[1] channel1
+  u_condition_reset_station channel1
+  u_hub_reset_station channel1
+  u_core_reset channel1
+  u_dispatcher west_pocket
+  u_dispatcher/u_lanes channel2
+  u_regs channel2
+  g_tile_reset[2] channel2
+  u_egress east_pocket
+  g_hop[3] channel3
+  g_tile_reset[3] channel3
+  u_apb channel4
+  u_apb_reset channel4
+}
+
+set block [ord::get_db_block]
+set groups [dict create]
+dict for {name box} $unit_regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
+  dict set groups $name [odb::dbGroup_create $region $name]
+}
+
+proc nearest_region {x y} {
+  global unit_regions
+  set best ""
+  dict for {name box} $unit_regions {
+    lassign $box x1 y1 x2 y2
+    set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+    set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+    set distance [expr {$dx + $dy}]
+    if {$best eq "" || $distance < $closest} {
+      set best $name
+      set closest $distance
+    }
+  }
+  return $best
+}
+
+proc port_region {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      return [nearest_region [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  return channel1
+}
+
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set region channel1
+  if {[string match {BUF*} [[$inst getMaster] getName]]} {
+    set region [port_region $inst]
+  }
+  set length 0
+  dict for {prefix target} $unit_of {
+    if {[string length $prefix] > $length && [string first $prefix $name] == 0
+        && [string index $name [string length $prefix]] in {. /}} {
+      set region $target
+      set length [string length $prefix]
+    }
+  }
+  [dict get $groups $region] addInst $inst
+  dict incr counts $region
+}
+dict for {name count} $counts {
+  puts "region $name: $count cells"
+}

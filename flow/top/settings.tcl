@@ -1,0 +1,48 @@
+# Outline: the partitions stacked from the north (tile 0, tile 1, condition unit, tile 2, tile 3) with a channel
+# below each, 200 um wide. Channels are 11.88 um (44 rows) so that every block edge falls on the row grid.
+set die_width 200.016
+set channel 11.88
+set tile_height 127.44
+set condition_height 92.88
+set pocket 11.664
+set die_height [expr {4 * $tile_height + $condition_height + 5 * $channel}]
+set row_margin 0.27
+set channel_limit 12.0
+
+# rows stop one row short of the blocks; the units fill their channels densely, as the plan intends
+set halo 0.27
+set place_density 0.75
+
+# buses and scan lines cross whole partitions on M7, so long wires get repeaters
+set max_wire_length 150
+
+# signals up to M7, supplies on M8 and M9
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+set top_supply_layer M9
+
+# A third of the M7 tracks belong to the chip: 10 um bands at a 30 um pitch from 10 um in.
+set reserved_layer M7
+set reserved_bands {}
+for {set x 10.0} {$x + 10.0 <= $die_width} {set x [expr {$x + 30.0}]} {
+  lappend reserved_bands [list $x [expr {$x + 10.0}]]
+}
+
+# The hub (channel 2, the condition unit and channel 1) spans 278.64 to 395.28 um. Ingress and the core clock enter
+# on its west edge, egress leaves on its east edge, and APB and scan use the south edge beside the APB slave.
+set pin_plan {
+  {{ing_tvalid ing_tready ing_tlast ing_tuser*} left M4 279.5 295}
+  {{ing_tkeep*} left M4 295 306}
+  {{ing_tdata[0:127]} left M4 306 336}
+  {{clk rst_n} left M4 336.5 338.5}
+  {{ing_tdata[128:255]} left M4 339 369}
+  {{egr_tvalid egr_tready egr_tdata*} right M4 300 375}
+  {{apb_*} bottom M5 20 100}
+  {{scan_en scan_in* scan_out*} bottom M5 110 190}
+}
+
+# own scan chains: five in clk, the highest index in apb_pclk
+set scan_chains {clk {0 1 2 3 4} apb_pclk {5}}
+set scan_no_last {*sync?stage1*}
+set scan_max_length 1000
