@@ -15,6 +15,26 @@ sdc = ["flow/constraints/top_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/top_shift.sdc"]
 
+# scan ports in functional mode carry no data; they keep the ingress budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# clock and asynchronous reset pins in functional mode
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[macro]]
 name = "pse_tile"
 lef = "build/tile/views/pse_tile.lef"

@@ -5,7 +5,7 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# mode
+# functional mode: scan enable held low
 set_case_analysis 0 [get_ports scan_en]
 
 # loads and drivers

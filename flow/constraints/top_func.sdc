@@ -6,7 +6,7 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# mode
+# functional mode: scan enable held low
 set_case_analysis 0 [get_ports scan_en]
 
 # loads and drivers
