@@ -72,10 +72,11 @@ module pse_condition
   logic [STATE_BITS-1:0] init_response;
 
   // pending buffer
-  logic [FLOW_BITS-1:0] pending_flow;
-  logic pending_hit;
-  logic [5:0] pending_index;
+  logic [FLOW_BITS-1:0] pending_lookup_flow;
+  logic [PENDING_ENTRIES-1:0] pending_match;
   logic pending_release;
+  logic [5:0] pending_index;
+  logic [FLOW_BITS-1:0] pending_flow;
   logic pending_full;
   logic [5:0] pending_free;
   logic pending_tag_write;
@@ -200,10 +201,11 @@ module pse_condition
     .lookup_required(lookup_required),
     .init_request(init_request),
     .init_response(init_response),
-    .pending_flow(pending_flow),
-    .pending_hit(pending_hit),
-    .pending_index(pending_index),
+    .pending_lookup_flow(pending_lookup_flow),
+    .pending_match(pending_match),
     .pending_release(pending_release),
+    .pending_index(pending_index),
+    .pending_flow(pending_flow),
     .pending_full(pending_full),
     .pending_free(pending_free),
     .pending_tag_write(pending_tag_write),
@@ -241,10 +243,10 @@ module pse_condition
     .clk(clk),
     .rst_n(rst_q),
     .clear(clearing_q),
-    .lookup_flow(pending_flow),
-    .lookup_hit(pending_hit),
-    .lookup_index(pending_index),
+    .lookup_flow(pending_lookup_flow),
+    .lookup_match(pending_match),
     .release_entry(pending_release),
+    .release_index(pending_index),
     .full(pending_full),
     .free_index(pending_free),
     .tag_write(pending_tag_write),

@@ -6,9 +6,9 @@ module pse_condition_pending
   input  logic clear,
 
   input  logic [FLOW_BITS-1:0] lookup_flow,
-  output logic lookup_hit,
-  output logic [5:0] lookup_index,
+  output logic [PENDING_ENTRIES-1:0] lookup_match,
   input  logic release_entry,
+  input  logic [5:0] release_index,
 
   output logic full,
   output logic [5:0] free_index,
@@ -21,22 +21,13 @@ module pse_condition_pending
 
   logic [PENDING_ENTRIES-1:0] valid_q;
   logic [FLOW_BITS-1:0] tag_q [PENDING_ENTRIES];
-  logic [PENDING_ENTRIES-1:0] hit;
   logic [PENDING_ENTRIES-1:0] free_bits;
   logic free_found;
 
-  // entries of the flow in the decide stage
-  for (genvar e = 0; e < PENDING_ENTRIES; e++) begin : g_hit
-    assign hit[e] = valid_q[e] && tag_q[e] == lookup_flow;
+  // entries of the flow in the read stage
+  for (genvar e = 0; e < PENDING_ENTRIES; e++) begin : g_match
+    assign lookup_match[e] = valid_q[e] && tag_q[e] == lookup_flow;
   end
-
-  pse_condition_lowest #(
-    .WIDTH(PENDING_ENTRIES)
-  ) u_hit (
-    .bits(hit),
-    .found(lookup_hit),
-    .index(lookup_index)
-  );
 
   // free entry
   assign free_bits = ~valid_q;
@@ -61,15 +52,16 @@ module pse_condition_pending
         valid_q[free_index] <= 1'b1;
       end
       if (release_entry) begin
-        valid_q[lookup_index] <= 1'b0;
+        valid_q[release_index] <= 1'b0;
       end
     end
   end
 
-  // a tag is written into the free entry whenever a response accept is decided, and counts once valid is set
+  // The tag goes into every free entry, the one that an insert takes among them, so that its write enable does
+  // not wait for the free index. A free entry's tag is never compared.
   always_ff @(posedge clk) begin
     for (int e = 0; e < PENDING_ENTRIES; e++) begin
-      if (tag_write && free_index == 6'(e)) begin
+      if (tag_write && !valid_q[e]) begin
         tag_q[e] <= tag_flow;
       end
     end

@@ -27,10 +27,11 @@ module pse_condition_pipeline
   input  logic [STATE_BITS-1:0] init_response,
 
   // pending valid bits and flow tags
-  output logic [FLOW_BITS-1:0] pending_flow,
-  input  logic pending_hit,
-  input  logic [5:0] pending_index,
+  output logic [FLOW_BITS-1:0] pending_lookup_flow,
+  input  logic [PENDING_ENTRIES-1:0] pending_match,
   output logic pending_release,
+  output logic [5:0] pending_index,
+  output logic [FLOW_BITS-1:0] pending_flow,
   input  logic pending_full,
   input  logic [5:0] pending_free,
   output logic pending_tag_write,
@@ -130,6 +131,7 @@ module pse_condition_pipeline
   logic [5:0] d_id_q;
   logic [4:0] d_required_q;
   logic [1:0] d_source_q;
+  logic [3:0] d_bank_q;
   logic [ROW_BITS-1:0] hold_q;
   logic [ROW_BITS-1:0] bank_entry;
   logic [ROW_BITS-1:0] early_entry;
@@ -139,6 +141,16 @@ module pse_condition_pipeline
   logic early_request_equal;
   logic early_response_equal;
   logic seq_equal;
+  logic r_request_save;
+  logic [PENDING_ENTRIES-1:0] d_pending_q;
+  logic d_pending_any_q;
+  logic d_forward_q;
+  logic [PENDING_ENTRIES-1:0] forward_bits;
+  logic [PENDING_ENTRIES-1:0] pending_bits;
+  logic [PENDING_ENTRIES-1:0] pending_left;
+  // verilator lint_off UNUSEDSIGNAL
+  logic pending_found;
+  // verilator lint_on UNUSEDSIGNAL
   logic replay_needed;
   logic d_moves;
   logic d_replay;
@@ -288,6 +300,13 @@ module pse_condition_pipeline
     end
   end
 
+  // The bank select is kept one-hot apart from the flow, whose low bits also fan out to every pending tag.
+  always_ff @(posedge clk) begin
+    if (r_moves) begin
+      d_bank_q <= 4'(1) << r_flow_q[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (r_moves) begin
       if (same_decide) begin
@@ -313,7 +332,13 @@ module pse_condition_pipeline
 
   // The saved sequence is compared with the bank word and with the flop sources in parallel, and the result is
   // merged afterwards, to keep the row select out of the macro's read path.
-  assign bank_entry = bank_rdata[ROW_BITS*d_flow_q[1:0] +: ROW_BITS];
+  always_comb begin
+    bank_entry = '0;
+    for (int b = 0; b < 4; b++) begin
+      bank_entry = bank_entry | (bank_rdata[ROW_BITS*b +: ROW_BITS] & {ROW_BITS{d_bank_q[b]}});
+    end
+  end
+
   assign early_entry = d_source_q == SOURCE_WRITE ? w_row_q : hold_q;
   assign entry = d_source_q == SOURCE_BANK ? bank_entry : early_entry;
 
@@ -362,17 +387,58 @@ module pse_condition_pipeline
     .insert(insert)
   );
 
+  // The pending entries of a request save's flow are found in the read stage and kept here as a vector, so the
+  // 64-entry tag compare stays off the decide stage's move. An entry inserted by the operation ahead, which
+  // leaves for write-back as the save arrives, is added from write-back's index in the save's first cycle.
+  assign pending_lookup_flow = r_flow_q;
+  assign r_request_save = r_save_q && r_dir_q == DIR_REQUEST;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing) begin
+      d_pending_any_q <= 1'b0;
+      d_forward_q <= 1'b0;
+    end else if (r_moves) begin
+      d_pending_any_q <= r_request_save && pending_match != '0;
+      d_forward_q <= r_request_save && same_decide && pending_insert;
+    end else if (d_replay) begin
+      d_pending_any_q <= pending_left != '0;
+      d_forward_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      d_pending_q <= '0;
+    end else if (r_moves) begin
+      d_pending_q <= r_request_save ? pending_match : '0;
+    end else if (d_replay) begin
+      d_pending_q <= pending_left;
+    end
+  end
+
+  assign forward_bits = d_forward_q ? PENDING_ENTRIES'(1) << w_index_q : '0;
+  assign pending_bits = d_pending_q | forward_bits;
+
+  pse_condition_lowest #(
+    .WIDTH(PENDING_ENTRIES)
+  ) u_replay (
+    .bits(pending_bits),
+    .found(pending_found),
+    .index(pending_index)
+  );
+
+  assign pending_left = pending_bits & ~(PENDING_ENTRIES'(1) << pending_index);
+
   // A request save with pending entries of its flow stays here and replays one entry per cycle, lowest index
   // first. Everything behind it waits.
   assign pending_flow = d_flow_q;
-  assign replay_needed = d_save_q && d_dir_q == DIR_REQUEST && pending_hit;
+  assign replay_needed = d_pending_any_q || d_forward_q;
   assign d_moves = d_valid_q && !stall && !replay_needed;
   assign d_replay = d_valid_q && !stall && replay_needed;
 
   assign pending_release = d_replay;
   assign pending_insert = d_moves && insert;
-  // with the buffer full the free index names a valid entry, so the tag is not written then
-  assign pending_tag_write = d_valid_q && d_response_sig_q && !pending_full;
+  assign pending_tag_write = d_valid_q && d_response_sig_q;
 
   assign file_read_enable = d_replay;
   assign file_read_addr = pending_index;
