@@ -7,20 +7,20 @@ SIGNOFF ?= signoff
 all: ci
 
 # function checks of every level, then the placed tile and its checks
-ci: lock bench place-tile check-floorplan-tile early
+ci: bench place-tile check-floorplan-tile early
 
 lock:
 	$(SIGNOFF) lock
 
 bench:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
 early: place-tile synth-condition synth-top
-	$(SIGNOFF) run signoff/tile.toml --early build/tile/stages/3_detail.odb
-	$(SIGNOFF) run signoff/condition.toml --early build/condition/synth/pse_condition.v
-	$(SIGNOFF) run signoff/top.toml --early build/top/synth/pse_top.v
+	$(SIGNOFF) run signoff/tile.toml --early build/tile/stages/3_detail.odb --out build/signoff/tile.early
+	$(SIGNOFF) run signoff/condition.toml --early build/condition/synth/pse_condition.v --out build/signoff/condition.early
+	$(SIGNOFF) run signoff/top.toml --early build/top/synth/pse_top.v --out build/signoff/top.early
 
 -include model/murphi/model.mk
 -include flow/flow.mk
