@@ -877,12 +877,10 @@ module pse_tb;
   // generator bookkeeping per flow and direction
   logic [31:0] gen_next [FLOWS][2];
   bit gen_started [FLOWS][2];
-  bit gen_request_clean [FLOWS];
 
   function automatic void gen_forget(int flow);
     gen_started[flow][0] = 0;
     gen_started[flow][1] = 0;
-    gen_request_clean[flow] = 1;
   endfunction
 
   function automatic void gen_forget_all();
@@ -890,19 +888,9 @@ module pse_tb;
       gen_forget(f);
   endfunction
 
-  function automatic bit payload_clean(bit dir);
-    foreach (payload[i])
-      if ((dir ? response_class(payload[i]) : request_class(payload[i])) != 0)
-        return 0;
-    return 1;
-  endfunction
-
-  // a response gap clears match bits only deterministically when the latest request set none
   function automatic void gen_send(input int flow, input bit dir, input bit gap, input int cut_beats = 0);
     logic [31:0] seq;
     int length;
-    if (dir && gap && !gen_request_clean[flow])
-      gap = 0;
     if (!gen_started[flow][dir] || gap) begin
       seq = rnd();
       if (chance(10))
@@ -917,8 +905,6 @@ module pse_tb;
       length = MAX_SEGMENT_BYTES;
     gen_next[flow][dir] = seq + length;
     gen_started[flow][dir] = 1;
-    if (!dir)
-      gen_request_clean[flow] = payload_clean(0);
     send_segment(flow, dir, seq, cut_beats);
   endfunction
 
@@ -1417,6 +1403,8 @@ module pse_tb;
              segments, stat_bytes, stat_accepts, cnt_verdicts, measure_bytes, measure_end - measure_start);
     $display("FIGURE bytes_per_cycle %0.3f", rate);
     $display("FIGURE lanes %0d", LANES);
+    if (rate < 0.95 * real'(LANES))
+      fail($sformatf("workload: %0.3f bytes per cycle, below 95%% of %0d lanes", rate, LANES));
   endtask
 
   // idle latency: the lanes below the target hold blocked segments, so that the lane choice lands on the target
@@ -1430,8 +1418,15 @@ module pse_tb;
     int vtime;
     longint t0;
     seen_t s;
+    int header_of [LANES];
+    int accept_of [LANES];
+    bit far;
     full_alphabet = 0;
     start_engine();
+    foreach (header_of[l]) begin
+      header_of[l] = -1;
+      accept_of[l] = -1;
+    end
     lanes = '{0, 3, 4, 7, 8, 11, 12, 15, 1, 2, 5, 6, 9, 10, 13, 14};
     worst_header = 0;
     worst_accept = 0;
@@ -1478,12 +1473,29 @@ module pse_tb;
                lanes[i], tile_time(t0), vtime, tile_time(s.first_valid), header, accept);
       if (s.data[VRD_PENDING])
         fail($sformatf("latency lane %0d: verdict decided from the pending buffer", lanes[i]));
+      header_of[lanes[i]] = header;
+      accept_of[lanes[i]] = accept;
       if (header > worst_header)
         worst_header = header;
       if (accept > worst_accept)
         worst_accept = accept;
     end
     record_verdicts = 0;
+
+    // The buses of tiles 0 and 3 pass one station, so each of their lanes must show it against every lane of tiles
+    // 1 and 2. A lane choice that misses its target lane shows up here.
+    for (int f = 0; f < LANES; f++) begin
+      far = f / LANES_PER_TILE == 0 || f / LANES_PER_TILE == TILES - 1;
+      if (!far || header_of[f] < 0)
+        continue;
+      for (int n = 0; n < LANES; n++) begin
+        if (n / LANES_PER_TILE == 0 || n / LANES_PER_TILE == TILES - 1 || header_of[n] < 0)
+          continue;
+        if (header_of[f] <= header_of[n] || accept_of[f] <= accept_of[n])
+          fail($sformatf("latency: lane %0d (%0d, %0d cycles) shows no station against lane %0d (%0d, %0d cycles), so the lane choice missed its target",
+                         f, header_of[f], accept_of[f], n, header_of[n], accept_of[n]));
+      end
+    end
     finish_run("latency");
     $display("FIGURE header_to_lookup_cycles %0d", worst_header);
     $display("FIGURE accept_to_verdict_cycles %0d", worst_accept);
@@ -1493,8 +1505,100 @@ module pse_tb;
       fail($sformatf("accept to verdict %0d cycles, limit 13", worst_accept));
   endtask
 
+  // Pending buffer with several flows. The request bits are remapped to 9 and 27 (and 1 and 19 for decoys), so that
+  // replays read match bits above 7 and above 23. Timing rests on one byte per cycle: each flow's request match lands
+  // near its end, long after its response's accepts.
+  task automatic pending_many_flows();
+    int base;
+    wait_drained(40000, "before the pending case");
+    wait_idle("before the pending case");
+    write_sig(ST_A, sig_word(1, 0, 0, 41, 0));
+    write_sig(ST_MQ, sig_word(1, 0, 0, 27, 0));
+    write_sig(ST_B, sig_word(1, 0, 0, 33, 0));
+    write_sig(ST_V, sig_word(1, 0, 0, 19, 0));
+    write_sig(ST_X, sig_word(1, 1, 1, 40, 9));
+    write_sig(ST_N, sig_word(1, 1, 1, 43, 27));
+
+    // fill all 64 entries: 46 of flow 300, one of 301, 17 of 302; the save of 301 frees entry 46 alone, and the
+    // match of 303 must take it
+    make_payload(2048);
+    plant(2040, PAT_A);
+    gen_send(300, 0, 0);
+    make_payload(1400);
+    plant(1390, PAT_MQ);
+    gen_send(301, 0, 0);
+    make_payload(2048);
+    plant(2040, PAT_A);
+    gen_send(302, 0, 0);
+    make_payload(2048);
+    plant(2040, PAT_MQ);
+    gen_send(303, 0, 0);
+    make_payload(400);
+    for (int k = 0; k < 46; k++)
+      plant(10 + 2 * k, PAT_X);
+    gen_send(300, 1, 0);
+    make_payload(400);
+    plant(250, PAT_N);
+    gen_send(301, 1, 0);
+    make_payload(600);
+    for (int k = 0; k < 17; k++)
+      plant(450 + 2 * k, PAT_X);
+    gen_send(302, 1, 0);
+    make_payload(1600);
+    plant(1400, PAT_N);
+    gen_send(303, 1, 0);
+    wait_drained(40000, "pending buffer filled by four flows");
+    wait_idle("pending buffer filled by four flows");
+    check_counters();
+
+    // A wait-flagged response in every lane and context. Requests of eight flows fill lanes 0 to 7 and their
+    // responses take lanes 8 to 15. Requests of eight more flows then take lanes 8 to 15, so their responses wait
+    // for lanes 0 to 7. The second sweep starts one context later in every lane.
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      if (sweep == 1) begin
+        for (int l = 0; l < LANES; l++) begin
+          make_payload(64);
+          gen_send(380 + l, 0, 0);
+        end
+        wait_drained(20000, "context shift");
+        wait_idle("context shift");
+      end
+      for (int half = 0; half < 2; half++) begin
+        base = 320 + 20 * sweep + 8 * half;
+        for (int i = 0; i < 8; i++) begin
+          make_payload(2048);
+          if (i == 3 || i == 6) begin
+            plant(2030, PAT_B);
+            plant(2040, PAT_V);
+          end else begin
+            plant(2030, PAT_A);
+            plant(2040, PAT_MQ);
+          end
+          gen_send(base + i, 0, 0);
+        end
+        for (int i = 0; i < 8; i++) begin
+          make_payload(192);
+          plant(10, PAT_X);
+          plant(40, PAT_N);
+          gen_send(base + i, 1, 0);
+        end
+        wait_ingress_empty(20000);
+        wait_cycles(400);
+      end
+      wait_drained(40000, "wait flag in every lane");
+      wait_idle("wait flag in every lane");
+    end
+    check_counters();
+    for (int n = 0; n < 64; n++)
+      if (sig_table[n] !== standard_sig[n])
+        write_sig(n, standard_sig[n]);
+  endtask
+
   task automatic run_ordering();
     logic [31:0] seq;
+    longint t0;
+    int idle_lookup;
+    int lookup;
     full_alphabet = 0;
     start_engine();
     gen_forget_all();
@@ -1642,6 +1746,141 @@ module pse_tb;
     make_payload(64);
     plant(5, PAT_A);
     gen_send(19, 0, 0);
+
+    wait_drained(20000, "back to back");
+    wait_idle("back to back");
+
+    // protocol models, case 1: Q0's slot frees and is taken by the younger Q4 while Q2 still waits for R1
+    make_payload(128);
+    gen_send(24, 0, 0);
+    make_payload(2048);
+    gen_send(24, 1, 0);
+    make_payload(64);
+    plant(20, PAT_A);
+    gen_send(24, 0, 0);
+    wait_ingress_empty(20000);
+    wait_cycles(400);
+    make_payload(64);
+    gen_send(25, 0, 0);
+    wait_ingress_empty(20000);
+    wait_cycles(300);
+    make_payload(64);
+    gen_send(24, 0, 0);
+    make_payload(64);
+    plant(10, PAT_X);
+    gen_send(24, 1, 0);
+    wait_drained(20000, "protocol case 1");
+    wait_idle("protocol case 1");
+    check_counters();
+
+    // protocol models, case 2: R2 mismatches while Q0 scans towards its only match at byte 2,000
+    flow_clear_ordered(26);
+    make_payload(2048);
+    plant(1999, PAT_A);
+    gen_send(26, 0, 0);
+    make_payload(64);
+    gen_send(26, 1, 0);
+    seq = gen_next[26][1] - 64;
+    make_payload(64);
+    plant(9, PAT_X);
+    send_segment(26, 1, seq + 1000);
+    gen_next[26][1] = seq + 1000 + 64;
+    wait_drained(20000, "protocol case 2");
+    wait_idle("protocol case 2");
+    check_counters();
+    make_payload(64);
+    plant(9, PAT_A);
+    gen_send(26, 0, 0);
+    wait_drained(20000, "protocol case 2, next request");
+    wait_idle("protocol case 2, next request");
+    make_payload(64);
+    plant(9, PAT_X);
+    gen_send(26, 1, 0);
+    wait_drained(20000, "protocol case 2, next response");
+
+    // protocol models, case 3: R1's match waits for Q0 and is earned at byte 400, then R2 mismatches before Q0's
+    // save. Q0 matches at byte 400, not 100, because here Q0 already scans while R1's data is still at ingress.
+    flow_clear_ordered(27);
+    pend_rule[27] = 2;
+    make_payload(2048);
+    plant(399, PAT_A);
+    gen_send(27, 0, 0);
+    make_payload(512);
+    plant(9, PAT_X);
+    gen_send(27, 1, 0);
+    seq = gen_next[27][1] - 512;
+    make_payload(64);
+    plant(9, PAT_X);
+    send_segment(27, 1, seq + 1000);
+    gen_next[27][1] = seq + 1000 + 64;
+    wait_drained(20000, "protocol case 3");
+    wait_idle("protocol case 3");
+    pend_rule[27] = 0;
+    check_counters();
+
+    // protocol models, case 4: flows 0, 4 and 8 share bank 0; first their saved states and request matches
+    make_payload(32);
+    plant(0, PAT_MQ);
+    payload[31] = class_byte(0, 1);
+    gen_send(0, 0, 0);
+    for (int f = 4; f <= 8; f += 4) begin
+      make_payload(32);
+      plant(10, PAT_A);
+      payload[31] = class_byte(0, 1);
+      gen_send(f, 0, 0);
+    end
+    for (int f = 0; f <= 8; f += 4) begin
+      make_payload(32);
+      payload[31] = class_byte(1, 1);
+      gen_send(f, 1, 0);
+    end
+    wait_drained(20000, "protocol case 4 setup");
+    wait_idle("protocol case 4 setup");
+
+    // idle reference: a response of flow 8 whose first byte completes X from its saved state
+    opt_empty_last_percent = 0;
+    record_verdicts = 1;
+    seen_queue.delete();
+    make_payload(32);
+    payload[0] = class_byte(1, 2);
+    gen_send(8, 1, 0);
+    wait_drained(20000, "protocol case 4 idle reference");
+    t0 = last_start_cycle;
+    idle_lookup = -1;
+    if (seen_queue.size() == 1)
+      idle_lookup = ((int'(seen_queue[0].data[VRD_TIME +: 8]) - 2) - tile_time(t0)) & 255;
+    else
+      fail($sformatf("protocol case 4: %0d verdicts for the idle reference", seen_queue.size()));
+    wait_idle("protocol case 4 idle reference");
+
+    // three one-beat segments on consecutive beats; A and X only match from the saved states
+    seen_queue.delete();
+    make_payload(32);
+    payload[0] = class_byte(0, 2);
+    gen_send(0, 0, 0);
+    make_payload(32);
+    payload[0] = class_byte(1, 2);
+    gen_send(0, 1, 0);
+    make_payload(32);
+    payload[0] = class_byte(1, 2);
+    gen_send(4, 1, 0);
+    wait_drained(20000, "protocol case 4");
+    t0 = last_start_cycle;
+    lookup = -1;
+    foreach (seen_queue[i]) begin
+      if (seen_queue[i].data[VRD_FLOW +: FLOW_BITS] == 4) begin
+        lookup = ((int'(seen_queue[i].data[VRD_TIME +: 8]) - 2) - tile_time(t0)) & 255;
+        if (seen_queue[i].data[VRD_PENDING])
+          fail("protocol case 4: the flow 4 verdict came from the pending buffer");
+      end
+    end
+    record_verdicts = 0;
+    opt_empty_last_percent = 20;
+    $display("ordering: bank case header to lookup %0d cycles, idle %0d", lookup, idle_lookup);
+    if (lookup < 0 || idle_lookup < 0 || lookup > idle_lookup + 4)
+      fail($sformatf("protocol case 4: first lookup of flow 4 after %0d cycles, idle %0d, at most 4 more allowed", lookup, idle_lookup));
+
+    pending_many_flows();
 
     finish_run("ordering");
     if (cnt_mismatch == 0 || cnt_nomatch == 0)
@@ -2080,6 +2319,8 @@ module pse_tb;
 
   task automatic run_tables();
     logic [31:0] data;
+    logic [31:0] init_word;
+    logic [31:0] sig_value;
     int lanes [$];
     full_alphabet = 0;
     start_engine();
@@ -2120,6 +2361,23 @@ module pse_tb;
     for (int n = 0; n < 64; n++)
       apb_expect(REG_SIG + 16'(4 * n), standard_sig[n], SIG_MASK);
     apb_expect(REG_INIT_STATE, standard_init, 32'h3F3F);
+
+    // every entry written with its own value after the initial states, unnamed bits set, then read back
+    init_word = {18'h0, 6'(pick(42, 63)), 2'b00, 6'(pick(8, 31))};
+    write_init(init_word | (rnd() & ~32'h3F3F));
+    for (int n = 0; n < 64; n++) begin
+      sig_value = (rnd() & ~SIG_MASK) | (rnd() & 32'h001F_0007) | (32'(n) << SIG_ID);
+      if (sig_value[13:8] == init_word[13:8])
+        sig_value[13] = !sig_value[13];
+      write_sig(n, sig_value);
+    end
+    for (int n = 0; n < 64; n++)
+      apb_expect(REG_SIG + 16'(4 * n), sig_table[n] & SIG_MASK, '1);
+    apb_expect(REG_INIT_STATE, init_word, '1);
+    for (int n = 0; n < 64; n++)
+      write_sig(n, standard_sig[n]);
+    write_init(standard_init);
+    apb_expect(REG_INIT_STATE, standard_init, '1);
 
     // refused while running, and while the lanes are busy
     set_run(1, MIN_FREE_RESET);
