@@ -3,12 +3,14 @@ Ongara-PSE design review
 
 The architecture plan was reviewed before design work, against the requirements only. Each finding was worked through
 a concrete case, and the plan was fixed before the specification was written. The specification's ordering rules were
-then reviewed the same way, which gave cases S1 to S5. The tables keep each finding, its failing case, its severity,
-the fix or the reason for none, and the test or run that covers it.
+then reviewed the same way, which gave cases S1 to S5. The protocol models of the ordering rules found four more
+cases, M1 to M4, before the condition unit's RTL was written. The tables keep each finding, its failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
 
 Tests are testbench runs named by their plusarg (``+test=...``). Their results are given in the testbench document.
-"Cycle model" is the model in ``model/cycle`` and "protocol models" are the models that ``make model`` runs. Two of the
-named checks are not in place yet, and the table says so.
+"Cycle model" is the model in ``model/cycle`` and "protocol models" are the models that ``make model`` runs. IR
+analysis and the reserved-track check (``scripts/check_reserved_m7.tcl``) have not run yet, because no level is routed,
+and the gate-level runs of the testbench have not been made. The table marks these as not run yet.
 
 Plan
 ----
@@ -57,7 +59,7 @@ Plan
        buffer and leaves about 1,900 cycles later, against the 13-cycle limit.
      - high
      - A wait-flagged response match is decided at once when its required bit is already set.
-     - ``+test=latency``, with the request matched and still scanning
+     - ``+test=ordering`` (request matched and still scanning), ``+test=latency``
    * - R5
      - Flow state survives a core reset.
      - A core reset during a request scan leaves the busy bit set in the bank, so a later response of that flow waits
@@ -65,7 +67,7 @@ Plan
      - high
      - Every row of every bank is cleared after each core reset and on a clear-all command. The pending valid bits
        are flops. Ingress and fetches wait for the clear.
-     - ``+test=core_reset``, ``+test=reset_min``
+     - ``+test=core_reset``, ``+test=reset_min``, gate-level runs from random starts (not run yet)
    * - R6
      - A core reset in mid-segment turns a data beat into a header.
      - The source keeps beat 21 of a segment valid across the engine's reset. It is taken as a first beat with an
@@ -96,7 +98,7 @@ Plan
      - The die is about 200 um wide, so the unit is 176 x 92.4 um and the tiles 200 x 127.2 um, an outline of about
        1:3.3. The 4.2 um left above and below the banks is less than the 5-um halo, which is accepted because that
        partition edge has no pins or cell rows beside the banks.
-     - floorplan of each level, floorplan check in CI
+     - floorplan of each level (``flow/<level>/settings.tcl``), floorplan check in CI (``scripts/check_floorplan.tcl``)
    * - R10
      - One wide reserved M7 band starves the middle of each partition.
      - A single 70-um band leaves partition M6 straps fed 35 um away, about 1.06% of drop against the 1.0% share, which
@@ -104,7 +106,7 @@ Plan
      - medium
      - The reserved tracks are 10-um bands at a 30-um pitch, and each partition's IR run is fed only where the top's
        vias land.
-     - IR at every level (not run yet), reserved-track check on the routed top (not written yet)
+     - IR at every level (not run yet), reserved-track check on the routed top (not run yet)
 
 Ordering rules
 --------------
@@ -146,7 +148,7 @@ Ordering rules
      - high
      - A flow clear takes its own slot in the dispatcher, waits until every older segment of its flow is saved in both
        directions, and younger segments of the flow wait for it.
-     - protocol models, ``+test=ordering``
+     - protocol models, ``+test=egress_hold``, ``+test=random``
    * - S4
      - A second posted write has nowhere to go while egress is stalled.
      - With ``egr_tready`` low, a flow clear waits in the holding register because older segments of its flow cannot
@@ -165,5 +167,55 @@ Ordering rules
        state, is not counted as a mismatch and keeps the match bits.
      - ``+test=ordering``
 
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 26 6 28 22
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A reused slot number deadlocks the dispatcher.
+     - Four request segments of one flow. A held fetch records the slots of two older segments. One of them finishes
+       and its slot is taken by a younger segment of the same flow, so the held fetch waits for the younger segment,
+       which waits for it.
+     - high
+     - A slot freed at save done is removed from every recorded set, the flow clear's included.
+     - protocol models, ``+test=ordering``
+   * - M2
+     - A response mismatch while a request scans gives a false verdict.
+     - A request segment is scanning when a later response segment of its flow mismatches and clears the match bits.
+       The request then sets its bit, and a match of the mismatching response gets a verdict that ingress order does
+       not give.
+     - high
+     - The response sets ``clear_on_save`` (row bit 113) instead of clearing. While it is set, response matches that
+       need a request are dropped and counted. The next request save decides the flow's pending matches, then
+       clears the bits and ``clear_on_save``.
+     - protocol models, ``+test=ordering``
+   * - M3
+     - A response mismatch while a request scans drops an earned verdict.
+     - A response match waits in the pending buffer for a scanning request. A later response of the flow mismatches
+       before that request's save and clears the bits, so the waiting match is dropped.
+     - high
+     - The fix of M2. The clear is deferred to the request's save, which decides the pending matches first.
+     - protocol models, ``+test=ordering``
+   * - M4
+     - A bank read can wait two cycles, not one.
+     - A read waits while write-back writes another row of its bank, and the operation behind it in the decide stage
+       writes that bank again in the next cycle.
+     - low
+     - The bound is two cycles and is stated in the specification. Operations on different rows of one bank run at
+       one every two cycles at worst.
+     - protocol models, ``+test=ordering``
+
+The four bench cases are given in the protocol models document (Bench cases). ``+test=ordering`` runs each of them,
+adapted to the testbench's rule set.
+
 The tests are written from the specification and the interface document. A row counts as covered only when its test
-passes, and the testbench document lists any test that does not.
+passes. Every run named here passes at commit 34ab4b4 (see the testbench document).

@@ -17,10 +17,17 @@ unit.
    * - `Interface <interface.rst>`_
      - ports, registers, APB timing, ingress and egress rules, verdict format, and the outcome where requests meet
    * - `Design review <design_review.rst>`_
-     - findings on the plan and the ordering rules, their fixes and the runs that cover them
-   * - `Protocol models <protocol_models.rst>`_
-     - the models of the ordering rules, what they check and what they leave out
+     - findings on the plan, the ordering rules and the protocol models, their fixes and the runs that cover them
    * - `Throughput model <cycle_model.rst>`_
      - the cycle model of bus, lanes and ordering rules, and its throughput result
+   * - `Protocol models <protocol_models.rst>`_
+     - the models of the ordering rules, what they check and leave out, their findings and the decisions they forced
    * - `Testbench <testbench.rst>`_
-     - the testbench, its runs and the measured figures
+     - the top-level testbench and its reference model, its runs, the measured latency and throughput, and what it
+       does not cover
+   * - `Own checks <own_checks.rst>`_
+     - the project's scripts for what the sign-off command does not measure: reset X, SLVT share, utilization and
+       channels, reserved M7 tracks, scan shift
+
+The run records are kept outside this folder, in ``runs/``. `Runs <../runs/runs.rst>`_ holds the table of flow runs
+(stage reached, slack, hold, overflow, DRC and area) and links a record of each run that decided something.

@@ -148,16 +148,17 @@ Ports
      - 1 in shift mode
    * - ``scan_in``
      - in
-     - 28
+     - 32
      -
      - south
-     - scan chain inputs
+     - scan chain inputs: [5:0] the top's own chains (chain 5 in ``apb_pclk``), [25:6] the tiles (tile t on
+       [6+5t+4 : 6+5t]), [31:26] the condition unit
    * - ``scan_out``
      - out
-     - 28
+     - 32
      -
      - south
-     - scan chain outputs
+     - scan chain outputs, numbered as ``scan_in``
 
 .. list-table:: Port timing
    :header-rows: 1
@@ -183,7 +184,8 @@ Ingress
 
 A beat is taken at a ``clk`` edge at which ``ing_tvalid`` and ``ing_tready`` are both high. ``ing_tready`` is low
 
-* while the core is in reset, and until the flow-state clear after it has ended,
+* while the core is in reset, and until the flow-state clear after it has ended (257 ``clk`` cycles after the
+  partitions leave reset, see Registers),
 * while a clear of all flows is running (``STATUS.clearing`` = 1),
 * while ``CTRL.run`` = 0,
 * while the engine cannot take the beat, for example a start beat for which no lane is free.
@@ -239,8 +241,9 @@ Egress and verdict format
 The egress carries one verdict per beat and has no ``tlast``, ``tkeep`` or ``tuser``. A verdict is given for every
 response signature match whose condition holds: its signature needs no request signature, or the required request
 signature has matched in the same connection on request segments that reached ingress before the response segment.
-The one exception is a match that has to wait while the pending buffer is full, which is dropped and counted in
-``CNT_PEND_FULL``.
+Which matches count is decided as if every segment acted alone in ingress order, with a sequence mismatch clearing the
+flow's match bits at its own place in that order (the specification, Ordering rules). The one exception is a match
+that has to wait while the pending buffer is full, which is dropped and counted in ``CNT_PEND_FULL``.
 
 .. list-table:: Verdict ``egr_tdata`` (64 bits)
    :header-rows: 1
@@ -358,7 +361,8 @@ The registers are 32 bits wide at byte addresses. ``apb_paddr[1:0]`` is ignored.
      - 0
      - data of the last table read
 
-Every other address is unmapped. A read of a write-only register returns 0.
+Every other address is unmapped. A read of a write-only register (``COMMAND``, ``FLOW_CLEAR``, ``TBL_CMD``) returns 0
+and completes without ``PSLVERR``.
 
 .. list-table:: ``CTRL``
    :header-rows: 1
@@ -385,10 +389,13 @@ Every other address is unmapped. A read of a write-only register returns 0.
    * - [0]
      - idle
      - no segment is open or held anywhere, every lane is idle, the condition unit has no operation and no pending
-       match, and the egress queue is empty
+       match, and the egress queue is empty. The holding register is not included, so a posted write can still wait
+       there while idle = 1 (see hold_busy)
    * - [1]
      - clearing
-     - a clear of all flows is running (after every core reset, and after ``COMMAND.clear_all``)
+     - a clear of all flows is running. After a core reset it lasts until 257 ``clk`` cycles after the partitions leave
+       reset, and after ``COMMAND.clear_all`` for 256 cycles. Idle is 0 while it is 1, so software and tests poll it
+       after every core reset before a table access or a latency measurement
    * - [2]
      - hold_busy
      - the posted-write holding register is full
@@ -405,7 +412,7 @@ Every other address is unmapped. A read of a write-only register returns 0.
    * - [0]
      - clear_all
      - clear every flow row and the pending buffer (256 ``clk`` cycles); allowed only while ``CTRL.run`` = 0 and
-       ``STATUS.idle`` = 1
+       ``STATUS.idle`` = 1, so never while a clear runs
    * - [1]
      - clear_counters
      - set every counter to 0
@@ -519,7 +526,8 @@ The counters are 32 bits wide and wrap. The core reset and ``COMMAND.clear_count
      - fetches whose start sequence did not continue a valid saved state
    * - 0x038
      - ``CNT_NOMATCH``
-     - response matches dropped because the required request signature had not matched
+     - response matches dropped because the required request signature had not matched, also after a response
+       restart (see Where requests meet)
    * - 0x03C
      - ``CNT_PEND_FULL``
      - response matches dropped because the pending buffer was full
@@ -562,7 +570,8 @@ No access waits on ``egr_tready``. A posted write completes once it is in the ho
    * - ``TBL_CMD`` write
      - ``CTRL.run`` = 1 or ``STATUS.idle`` = 0
    * - ``TBL_CMD`` write
-     - ``lane`` names no lane (lane not below ``LANES``) and the access is not a write with all = 1
+     - ``lane`` names a lane that does not exist (not below ``LANES``) and the access is not a write with all = 1. At
+       four lanes per tile every value of the field names a lane
    * - ``COMMAND`` write with clear_all = 1
      - ``CTRL.run`` = 1 or ``STATUS.idle`` = 0
    * - ``FLOW_CLEAR``, ``INIT_STATE`` or ``SIG`` write
@@ -597,6 +606,14 @@ and no other.
    * - segments of one flow in both directions, in any mix
      - fetches issue in ingress order and each obeys the two rows above; back-to-back updates of the two directions
        are forwarded inside the engine, never stalled
+   * - request segment, then a response segment of its flow whose start sequence does not continue the saved response
+       state (a restart), while the request is still scanning
+     - the restart is counted in ``CNT_MISMATCH``. If the request segment itself restarted and no response of the flow
+       was fetched since, the match bits are kept. Otherwise they count as cleared at the response's place in ingress
+       order. Matches that need a request in this response, and in later responses of the flow fetched before the
+       request's save, are dropped and counted in ``CNT_NOMATCH``. Matches of earlier responses that wait for the
+       request are still decided with the request's bits at its save, and request segments after the response start
+       again from cleared bits
    * - a fetch of one direction against a save of the other direction of its flow
      - the order is free. Both orders give the same verdicts, because a response match that finds the request no
        longer busy is decided at once. A fetch never meets a save of its own direction
@@ -646,17 +663,21 @@ and no other.
      - cannot meet: refused unless ``CTRL.run`` = 0 and ``STATUS.idle`` = 1. While the clear runs, ``ing_tready`` stays
        low even if ``CTRL.run`` is set, no verdict is produced, and a ``FLOW_CLEAR`` waits until the clear ends
    * - ``COMMAND.clear_all`` while a clear is running
-     - whether the running clear continues or starts again is free. Every row and pending entry is 0 when
-       ``STATUS.clearing`` falls
+     - ``PSLVERR``, no effect, because ``STATUS.idle`` is 0 throughout a clear. This includes the clear after a core
+       reset. Every row and pending entry is 0 when ``STATUS.clearing`` falls
    * - ``CTRL.run`` written to 0 during traffic
      - ``ing_tready`` falls, no taken beat is lost, an open segment waits for its remaining beats until ``run`` is set
        again, and segments already taken are scanned and their verdicts sent
    * - ``CTRL.min_free`` written during traffic
      - applies from the next lane choice
-   * - a counted event in the cycle of ``COMMAND.clear_counters``
-     - the event may or may not be counted
-   * - a pending-buffer overflow in the cycle of a write of 1 to ``STATUS[8]``
-     - the bit stays set
+   * - a counted event in the ``clk`` cycle in which ``COMMAND.clear_counters`` acts
+     - the clear wins and the event is not counted. Which events fall in that cycle cannot be seen at the ports, so a
+       counter may miss one event per clear
+   * - a pending-buffer overflow in the ``clk`` cycle in which a write of 1 to ``STATUS[8]`` acts
+     - setting wins, and the bit stays set
+   * - ``STATUS.idle`` = 1 while a posted write waits in the holding register
+     - possible for a few cycles, because idle does not include the holding register. Software that needs every
+       posted write applied waits for idle = 1 and hold_busy = 0
    * - ``egr_tready`` held low
      - verdicts wait, queues fill, and ingress stops once lanes cannot pass their events on. No verdict is lost and no
        APB access waits

@@ -70,8 +70,9 @@ The top contains these units of its own, all in the ``clk`` domain except the AP
      - ``pse_station``
      - register slices on the buses of tiles 0 and 3, and the reset stages
 
-The sizes are set in the package ``pse_pkg``. ``LANES_PER_TILE`` is 4 and may be set to 3 after trial synthesis.
-It is changed only in the package, never by an instance parameter, and every width below follows it.
+The sizes are set in the package ``pse_pkg``. ``LANES_PER_TILE`` is 4. Three was allowed after trial synthesis, and
+four was kept because it brings the total nearer the planned size (see Sizes). It is changed only in the package,
+never by an instance parameter, and every width below follows it.
 
 .. list-table:: Package parameters
    :header-rows: 1
@@ -83,7 +84,7 @@ It is changed only in the package, never by an instance parameter, and every wid
      - 4
      - matcher tiles
    * - ``LANES_PER_TILE``
-     - 4 (3 accepted)
+     - 4
      - lanes in one tile
    * - ``LANES``
      - ``TILES * LANES_PER_TILE``
@@ -119,7 +120,7 @@ It is changed only in the package, never by an instance parameter, and every wid
      - 48
      - reset value of ``CTRL.min_free``, chosen with the cycle model
    * - ``TILE_SCAN_CHAINS``, ``COND_SCAN_CHAINS``, ``TOP_OWN_SCAN_CHAINS``
-     - 4, 6, 6
+     - 5, 6, 6
      - scan chains per level, see Scan
 
 Each tile learns its index from a 2-bit ``tile_index`` input tied at the top, so the four tiles are one design.
@@ -278,8 +279,14 @@ the same flow that are held or issued at that moment, which are all older. Its f
 recorded slots is still held, none is issued with the same direction, and, for a request, none is an issued
 response. At most one fetch is issued per cycle, lowest slot first, while fetch credits remain. A segment whose fetch
 is not blocked issues at once, which is the latency path. A blocked segment's data still goes to its lane at once, so
-a blocked fetch never stops ingress. A slot returns to free when
-``rep_done_valid`` names it.
+a blocked fetch never stops ingress. A slot returns to free when ``rep_done_valid`` names it.
+
+A freed slot is removed from every recorded set, including that of a held flow clear. A recorded slot therefore
+always stands for the segment that held it when the set was taken. Without this rule a younger segment of the same
+flow that takes the freed slot number would be waited for by an older held fetch, while it waits for that fetch
+itself, and the flow would deadlock. The RTL holds the sets in a compact form: each new slot points at the youngest
+busy slot of its flow in each direction and keeps wait bits that clear when the pointed slot is sent or freed. Because
+fetches of one flow leave in ingress order, this is the same rule.
 
 A flow clear from the register block takes one further slot after the ``SLOTS`` segment slots, under the same rule
 except that it waits for every older slot of its flow to be free (both directions saved), not only for none to be
@@ -300,8 +307,13 @@ ceil(beats/2) words.
 
 The contexts are scanned in order. A context is scanned once its start field has arrived and its bytes are available,
 at one byte per cycle. The lane stalls, holding its state, when the next word is not yet written or when its event
-cannot be queued. The lane reads words back in order, returns one ``seg_credit`` pulse for every word it frees (an
-empty segment still frees its one word), and selects one byte per cycle.
+cannot be queued. The lane reads words back in order into a two-word staging buffer and selects one byte per cycle
+from it.
+
+A word's credit is returned when the lane copies the word into the staging buffer, not when its last byte is
+scanned. The ``seg_credit`` pulse is high in the cycle after the word's payload read, one pulse per word. A word
+that holds no byte (the empty beat that closes a segment) is freed without a read, and an empty segment still frees
+its one word.
 
 The byte is looked up in the class map one cycle ahead. The class map row is the byte value. A request segment uses
 row bits [4:0] and a response segment bits [12:8]. The other bits are written and read back but unused. The
@@ -331,10 +343,15 @@ Condition unit
 
 The condition unit has four event queues (one per tile, credit-controlled), a fetch queue (credit-controlled), the
 signature table, the clear sequencer, the pending buffer and one in-order read-modify-write pipeline over the four
-flow-state banks. It takes one operation per cycle from its five queues. An operation that finds its flow in a later
-pipeline stage takes the entry from the bypass and does not read the bank, so back-to-back operations on one flow,
-from either direction, never wait. Operations on different flows in one bank may wait one cycle for the bank port
-when the write-back stage uses it.
+flow-state banks. It takes one operation per cycle from its five queues, fetches first, then the event queues in
+round-robin order. The arbitration order is free as far as the ordering rules are concerned.
+
+The pipeline has a read stage (bank read or bypass), a decide stage and a write-back stage. An operation in the read
+stage takes its row from the operation of the same flow in the decide stage, else from the one in write-back, else
+from the bank, so back-to-back operations on one flow, from either direction, never wait. Fetches, saves, flow clears
+and request accepts write the bank. A bank read waits while write-back writes another row of the same bank. Two such
+writes in a row make it wait two cycles, which is the bound, so operations on different rows of one bank run at
+one every two cycles at worst.
 
 The entry of flow f is in bank f[1:0], row f[9:2].
 
@@ -363,7 +380,9 @@ The entry of flow f is in bank f[1:0], row f[9:2].
      - request restarted
    * - [112:81]
      - request match bits 0 to 31
-   * - [127:113]
+   * - [113]
+     - clear_on_save (the match bits are cleared at the next request save)
+   * - [127:114]
      - 0
 
 The signature table has 64 entries in flops, indexed by accepting state. Each holds an enable, the kind (request or
@@ -375,31 +394,39 @@ The operations are these, for flow f and direction d.
 
 Fetch
    If d is valid and its next sequence equals the start sequence, the reply state is the saved state. Otherwise the
-   reply state is the initial state of d. If d is valid (a real mismatch) the mismatch is counted, and a request
-   clears the match bits and sets restarted, while a response clears the match bits unless restarted is set. If d is
-   not valid, nothing is counted and the match bits are kept. A response fetch always clears restarted. The fetch
-   sets d busy and replies with the slot, the state and wait = (d is response and request busy).
+   reply state is the initial state of d. If d is valid (a real mismatch) the mismatch is counted. A request mismatch
+   clears the match bits and sets restarted. A response mismatch with restarted set keeps the match bits. A response
+   mismatch with restarted clear clears the match bits at once if the request is not busy, and otherwise sets
+   clear_on_save and keeps the bits. If d is not valid, nothing is counted and the match bits are kept. A response
+   fetch always clears restarted. The fetch sets d busy and replies with the slot, the state and wait = (d is
+   response and request busy).
 
 Accept
    The signature entry of the event's state is ignored unless it is enabled and its kind equals the event's
-   direction. A request signature sets match bit sig_id[4:0]. A response signature that needs no request gives a
-   verdict. Otherwise, if its required match bit is set it gives a verdict. If not, and the event's wait flag is 0 or
-   the request is not busy, the match is dropped and counted. Otherwise it is inserted into the pending buffer, or
-   dropped and counted as pending-full if the buffer is full.
+   direction. A request signature sets match bit sig_id[4:0], also while clear_on_save is set. A response signature
+   that needs no request gives a verdict. One that needs a request is judged in this order:
+
+   #. If clear_on_save is set, it is dropped and counted as not matched.
+   #. If its required match bit is set, it gives a verdict.
+   #. If its wait flag is 0 or the request is not busy, it is dropped and counted as not matched.
+   #. If the pending buffer is full, it is dropped and counted as pending-full.
+   #. Otherwise it is inserted into the pending buffer.
 
 Save
    Writes the state and next sequence of d, sets d valid and clears d busy. A response save then reports done. A
-   request save first decides every pending entry of f (verdict if its required bit is now set, else dropped and
-   counted) and then reports done. No other operation of that flow passes the save until its pending entries are
-   decided.
+   request save first decides every pending entry of f with the match bits as they are (verdict if its required bit
+   is set, else dropped and counted), one entry per cycle, while everything behind it waits. If clear_on_save is set
+   it then clears the match bits and clear_on_save. Then it reports done.
 
 Flow clear
-   Writes the whole row to zero (states, sequences, busy, valid, restarted, match bits) and reports done with
-   ``rep_done_clear``.
+   Writes the whole row to zero (states, sequences, busy, valid, restarted, match bits, clear_on_save) and reports done
+   with ``rep_done_clear``.
 
 Clear all
    Writes every row of every bank and every pending valid bit to zero in 256 cycles, after every core reset and on
-   ``cfg_clear_all``. ``cfg_clearing`` is high throughout and no input queue is served.
+   ``cfg_clear_all``. ``cfg_clearing`` is high throughout and no input queue is served. A ``cfg_clear_all`` pulse
+   during a clear starts it again from row 0. After a core reset the unit registers its reset once more, so
+   ``cfg_clearing`` stays high for 257 cycles after the partitions leave reset.
 
 Verdicts leave in decision order on ``vrd_*``. The pipeline stops while ``vrd_ready`` is low and its output is full. A
 stopped pipeline still answers configuration reads.
@@ -426,18 +453,26 @@ write of ``TBL_CMD`` completes when every addressed tile has answered.
 Ordering rules
 --------------
 
+The outcome that the ordering rules must give is that of a reference in which every segment acts alone, in ingress
+order: it is fetched, scanned and saved before the next segment arrives, and a flow clear zeroes the row between two
+segments. A sequence mismatch clears the match bits at its own place in that order. Every verdict, dropped match,
+counter value and saved row of the engine equals that of the reference, whatever the order in which the condition
+unit serves its five queues. The exceptions depend on timing: a match dropped because the pending buffer is full,
+the pending bit of a verdict, and the order of verdicts of different segments.
+
 The dispatcher and the condition unit keep these rules. Request is direction 0 and response direction 1.
 
-1. All fetches of one flow issue in ingress order. A fetch never overtakes a held fetch of its flow.
+1. All fetches of one flow issue in ingress order. A fetch never overtakes a held fetch of its flow. A slot freed at
+   save done leaves every recorded set, so a younger segment that reuses its number is never waited for.
 2. At most one segment of each flow and direction is scanning, from its fetch until its save is reported done. A
    later segment of that flow and direction may already sit in a lane, and only its fetch waits.
 3. A request fetch waits while an older response segment of its flow is scanning. A response fetch may issue while
    an older request segment of its flow is scanning, and its reply then carries wait = 1, which the lane copies into
    the segment's accept events.
-4. A response match is decided at once if its signature needs no request, if its required request bit is already
-   set, if it has no wait flag, or if the request direction of its flow is no longer busy. Decided means a verdict if
-   the required bit is set (or none is needed), and otherwise dropped and counted. Any other response match waits in
-   the pending buffer.
+4. A response match is decided at once if its signature needs no request, if clear_on_save is set, if its required
+   request bit is already set, if it has no wait flag, or if the request direction of its flow is no longer busy.
+   Decided means a verdict if the required bit is set (or none is needed) and clear_on_save is clear, and otherwise
+   dropped and counted. Any other response match waits in the pending buffer.
 5. A request save decides every pending match of its flow, including accepts of that flow still ahead of it in the
    pipeline, before the save is reported done. Only then can the next request fetch of the flow issue.
 6. A response match that must wait when the pending buffer is full is dropped, counted and flagged in the sticky
@@ -447,16 +482,20 @@ The dispatcher and the condition unit keep these rules. Request is direction 0 a
    response restart clears the match bits only if the flow is not marked restarted, and every response fetch removes
    the mark. This covers a flow index reused by a new connection, whichever side speaks first, without the first
    response erasing the matches that the new connection's request has already earned.
-8. A fetch whose direction has not been saved since the row was cleared starts from the initial state, is not counted
+8. A response restart that would clear the match bits while an older request segment of its flow is still scanning
+   sets clear_on_save instead and leaves the bits. The matches that the request still earns count for the responses
+   that arrived between the request and the restart, whose pending matches are decided at the request's save. The
+   save then clears the bits and clear_on_save. Until then a response match that needs a request is dropped as not
+   matched, because in ingress order the bits were already cleared when its segment arrived.
+9. A fetch whose direction has not been saved since the row was cleared starts from the initial state, is not counted
    and keeps the match bits. A cleared row is never taken as a saved state, even at sequence 0.
-9. A flow clear is issued only after every older segment of its flow has been saved in both directions, and every
-   younger segment of the flow fetches after it is done.
-10. After a core reset, ingress beats are discarded and counted until one with the start bit arrives.
+10. A flow clear is issued only after every older segment of its flow has been saved in both directions, and every
+    younger segment of the flow fetches after it is done.
+11. After a core reset, ingress beats are discarded and counted until one with the start bit arrives.
 
-Together the rules make the match bits that decide a response segment's accepts exactly those earned by the request
-segments of the same connection that arrived at ingress before it, whatever the order in which the condition unit
-serves its five queues. The protocol models document describes the models that check these rules, what they leave out
-and what they found.
+The protocol models document describes the models that check these rules against the reference, what they leave out
+and the four cases they found, which gave the freed-slot part of rule 1, rule 8 and the two-cycle bound on a bank
+read.
 
 
 Buses
@@ -676,7 +715,8 @@ Credits
      - Meaning
    * - ``seg_credit`` (tile)
      - ``LANES_PER_TILE``
-     - one pulse per freed payload word, indexed by local lane; the dispatcher starts each lane at 64 free words
+     - one pulse per payload word that the lane has copied into its staging buffer or freed without a read, indexed
+       by local lane; the dispatcher starts each lane at 64 free words
    * - ``evt_credit`` (tile)
      - 1
      - one pulse per event removed from the tile's queue; the tile starts with 8 credits
@@ -876,11 +916,11 @@ register (the verdict's time field), where t2 is the first cycle with ``egr_tval
 ``egr_tready`` is held high. Its limit is 13 cycles and it applies when the request side has already matched. The
 worst lane is reported, which is in tile 0 or tile 3 because their buses pass a station.
 
-At the ports, L is found from a response segment whose first byte accepts a response signature whose request bit is
-already set. The verdict's time field is then L + 2 in tile time, so the header latency is (time - 2) - t0, with t0
-converted to tile time by the numbering in Resets.
+The testbench document describes how both are measured at the ports.
 
-The tables below are the budget. Each leaves three cycles of margin.
+The budget tables leave three cycles of margin each. Beside each is the path as built. Its total was measured by the
+testbench (``+test=latency``) on every lane at commit c07171d, and the stages between were read from the RTL, since
+the testbench sees only the ports. Tiles 1 and 2 take one cycle less than tiles 0 and 3, whose buses pass a station.
 
 .. list-table:: Header to first lookup, budget (limit 14)
    :header-rows: 1
@@ -906,8 +946,57 @@ The tables below are the budget. Each leaves three cycles of margin.
    * - 9 to 11
      - start state loaded, first transition read issued
 
+.. list-table:: Header to first lookup, as built
+   :header-rows: 1
+
+   * - Tiles 1, 2
+     - Tiles 0, 3
+     - Step
+     - Source
+   * - 0
+     - 0
+     - ingress handshake of the start beat
+     - measured
+   * - 1
+     - 1
+     - start beat in the ingress register, lane chosen, first bus beat and fetch registered
+     - RTL
+   * - 2
+     - 2
+     - fetch at the condition unit input (``fch_valid``)
+     - RTL
+   * - 3
+     - 3
+     - fetch in the queue's input register, taken by the arbiter
+     - RTL
+   * - 4
+     - 4
+     - read stage, bank read issued
+     - RTL
+   * - 5
+     - 5
+     - decide stage
+     - RTL
+   * - 6
+     - 6
+     - reply on ``rep_valid``
+     - RTL
+   * - 7
+     - 7
+     - start field on the segment bus
+     - RTL
+   * -
+     - 8
+     - start field in the station
+     - RTL
+   * - 8
+     - 9
+     - start field in the tile input register, first transition read issued
+     - measured
+
 The header and data beats leave the dispatcher while the fetch is outstanding, so the first byte's class is ready when
-the start state arrives.
+the start state arrives. The lane makes the first read in the cycle in which the start field is in its tile's input
+register. The measured worst is 9 cycles against the limit of 14.
 
 .. list-table:: Accept to verdict, budget (limit 13)
    :header-rows: 1
@@ -931,10 +1020,55 @@ the start state arrives.
    * - 9 to 10
      - ``egr_tvalid``
 
-.. note::
+.. list-table:: Accept to verdict, as built
+   :header-rows: 1
 
-   **Measured values.** The cycle counts measured by the testbench (``+test=latency``) for every lane, and the worst
-   of each, are given in the testbench document. The tables above remain the budget.
+   * - Tiles 1, 2
+     - Tiles 0, 3
+     - Step
+     - Source
+   * - 0
+     - 0
+     - accepting state held in the lane state register (the verdict's time field)
+     - measured
+   * - 1
+     - 1
+     - event at the head of the lane's event queue, chosen by the tile arbiter
+     - RTL
+   * - 2
+     - 2
+     - tile event output register (``evt_valid``)
+     - RTL
+   * -
+     - 3
+     - event in the station
+     - RTL
+   * - 3
+     - 4
+     - event in the condition unit's queue input register, taken by the arbiter
+     - RTL
+   * - 4
+     - 5
+     - read stage, bank read issued
+     - RTL
+   * - 5
+     - 6
+     - decide stage, verdict decided
+     - RTL
+   * - 6
+     - 7
+     - write-back stage, verdict pushed into the output register
+     - RTL
+   * - 7
+     - 8
+     - ``vrd_valid``
+     - RTL
+   * - 8
+     - 9
+     - ``egr_tvalid`` (an empty egress queue passes the verdict straight to its output register)
+     - measured
+
+The measured worst is 9 cycles against the limit of 13.
 
 
 Throughput
@@ -1007,6 +1141,9 @@ M7 runs north-south, so the long buses run over the partitions on M7 and the par
 the middle. The die is 200.0 um wide and 4 x 127.2 + 92.4 + 5 x 12 = 661.2 um high, an aspect of 1:3.3 and an area of
 132,240 um2. It is locked as a die-area limit at RTL freeze.
 
+The floorplan settings put these sizes on the row and track grid: a tile is 200.016 x 127.44 um, the condition unit
+176.688 x 92.88 um with pockets of 11.664 um, and every channel 11.88 um, which gives a die of 200.016 x 662.04 um.
+
 .. list-table:: Stack from north
    :header-rows: 1
 
@@ -1061,21 +1198,24 @@ Pins
      - Layers
    * - ingress, ``clk``, ``rst_n``
      - 337
-     - west, along the 116.4 um beside the hub (channel 1, pocket, channel 2)
-     - M4, M6
+     - west, 279.5 to 369 um from the south edge, beside the hub
+     - M4
    * - egress
      - 66
-     - east, beside the hub
-     - M4, M6
-   * - APB and scan
-     - 91 + 57
-     - south, channel 4
+     - east, 300 to 375 um from the south edge
+     - M4
+   * - APB
+     - 91
+     - south, 20 to 100 um from the west edge
+     - M5
+   * - scan
+     - 65
+     - south, 110 to 190 um from the west edge
      - M5
 
-The ingress pins average one per 0.35 um of edge. Spread over two horizontal layers, that is one pin in about 14
-M4 tracks or 11 M6 tracks. Inside a
-partition the bus pins are on M5 at the edge that faces the hub, over the logic columns described below. A tile has
-373 signal pins, all on its own south edge, so the mirrored tiles 2 and 3 present them on their north edge. The
+The ingress pins average one per 0.27 um of edge, which is one pin in five to six M4 tracks. Inside a partition the
+bus pins are on M5 at the edge that faces the hub, over the logic columns described below. A tile has 375 signal
+pins, all on its own south edge, so the mirrored tiles 2 and 3 present them on their north edge. The
 condition unit has its tile 0 and 1 events, fetch, reply and done on its north edge, and its tile 2 and 3 events,
 verdict, configuration and scan on its south edge.
 
@@ -1256,26 +1396,32 @@ the scan ports have 4 ns of input and output delay.
    * - Level
      - Chains
      - Domain
+     - Length (flops)
      - Top ``scan_in`` and ``scan_out`` bits
    * - top, own flops
      - 5
      - ``clk``
+     -
      - [4:0]
    * - top, own flops
      - 1
      - ``apb_pclk``
+     -
      - [5]
    * - tile t (t = 0 to 3)
-     - 4 each
+     - 5 each
      - ``clk``
-     - [6+4t+3 : 6+4t], so [21:6] in all
+     - 954 (4,770 flops)
+     - [6+5t+4 : 6+5t], so [25:6] in all
    * - condition unit
      - 6
      - ``clk``
-     - [27:22]
+     - about 816 (4,897 flops)
+     - [31:26]
 
-That is 28 chains and ``scan_in[27:0]``, ``scan_out[27:0]`` at the top. Every chain lies within one level and one
-clock domain, and no chain is longer than about 1,000 flops.
+That is 32 chains and ``scan_in[31:0]``, ``scan_out[31:0]`` at the top. Every chain lies within one level and one
+clock domain, and no chain is longer than 1,000 flops. The lengths are those of the trial synthesis (see Sizes). A
+tile had four chains of about 1,193 flops at first and was given a fifth to stay under the limit.
 
 
 Sizes
@@ -1288,27 +1434,35 @@ Sizes
      - Instances
      - Estimate per instance
      - Estimate in total
-     - Trial synthesis
+     - Trial synthesis per instance
+     - Trial synthesis in total
    * - top, own cells
      - 1
      - 12,000
      - 12,000
-     -
+     - 18,398 (1,314 buffers, 4,834 flops)
+     - 18,398
    * - matcher tile
      - 4
      - 24,000
      - 96,000
-     -
+     - 27,524 (2,225 buffers, 4,770 flops)
+     - 110,096
    * - condition unit
      - 1
      - 18,000
      - 18,000
-     -
+     - 21,188 (1,671 buffers, 4,897 flops)
+     - 21,188
    * - engine
      -
      -
      - 126,000
      -
+     - about 149,700
 
-``LANES_PER_TILE`` is chosen after trial synthesis to bring the total nearest 126,000 cells. Three lanes per tile
-give 12 bytes per cycle and 41 macros.
+The trial synthesis counts are those of commit 466792d, synthesized at the slow corner with four lanes per tile.
+Counted as the sign-off size check counts logic cells, without buffers and ties, the engine has about 137,800 cells.
+At three lanes per tile the tile's logic scales by 0.76 (a generic synthesis of the tile gave 11,578 cells at three
+lanes against 15,206 at four), and the dispatcher shrinks as well, which gives an estimate of about 113,000. Four
+lanes per tile is the nearer to 126,000 cells, so ``LANES_PER_TILE`` stays 4, with 16 bytes per cycle and 53 macros.

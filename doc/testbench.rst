@@ -3,11 +3,12 @@ Ongara-PSE testbench
 
 The top-level testbench ``tb/pse_tb.sv`` drives ``pse_top`` at its ports only and checks every verdict, counter and
 status bit against a reference model of its own (``tb/pse_ref_pkg.sv``). It is written from the specification and
-the interface document, not from the RTL. The sign-off command builds it with Verilator and runs it once for each of
-the eleven runs listed in ``design.json``. A run passes when its last line is ``BENCH PASS``.
+the interface document. The sign-off command builds it with Verilator and runs it once for each of the eleven runs
+listed in ``design.json``. A run passes when its last line is ``BENCH PASS``.
 
-This document describes the testbench and its results at commit c07171d. All eleven runs pass there, and the
-sign-off command builds and runs them in about 25 s.
+This document describes the testbench and its results at commit 34ab4b4, where all eleven runs pass. The latency
+and throughput figures are the same as at commit c07171d, the testbench's first commit, at which the sign-off command
+built and ran all eleven runs in about 25 s. Once built, the eleven runs take about 6 s on one thread.
 
 
 Structure
@@ -15,8 +16,8 @@ Structure
 
 ``clk`` runs at the period given by ``+period_ns`` (1.0 ns). ``apb_pclk`` runs at 10.002 ns, so that the two clocks
 drift against each other, with a first edge that depends on the seed. Resets are changed at least 20 ps away from
-every edge of either clock. The work is shared by a few long-lived processes, and a run hands a request to an engine
-and waits for its answer. This keeps each run's own process small, which matters in Verilator.
+every edge of either clock. The work is split among a few long-lived processes, and a run hands a request to an
+engine and waits for its answer. This keeps each run's own process small, which matters in Verilator.
 
 .. list-table:: Processes
    :header-rows: 1
@@ -28,7 +29,7 @@ and waits for its answer. This keeps each run's own process small, which matters
      - counts ``clk`` cycles, tracks the core reset, drives the queued ingress beats, passes every taken beat to the
        reference model, checks the egress stream and hands every verdict to the scoreboard
    * - APB engine
-     - one APB access at a time, driven 1 ns after the rising ``apb_pclk`` edge and sampled at the falling edge; an
+     - one APB access at a time, driven 1 ns after the rising ``apb_pclk`` edge and sampled at the falling edge. An
        access that waits more than 4,000 cycles ends the run
    * - service engine
      - table writes and reads, ``STATUS`` polling, waiting until traffic has drained, counter comparison and the
@@ -59,7 +60,7 @@ whole alphabet instead.
 Reference model and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reference model takes every taken ingress beat in ingress order and acts as the reference of the specification
+The reference model takes every ingress beat that the engine takes, in ingress order, and acts as the reference of the specification
 (Ordering rules): every segment is framed, fetched, scanned byte by byte through the model's copy of the tables and
 saved before the next one starts. It applies the framing, discard and oversize rules, the sequence checks with the
 restarted mark, the signature table and the match bits, and keeps the eight counters and
@@ -75,9 +76,10 @@ at egress and checks it against the queue of its flow:
 * its pending bit must agree with the two flags,
 * a verdict decided at once must not overtake an earlier verdict of its flow that could not wait.
 
-Verdicts that were expected before a core reset become optional, since the reset may lose them. At the end of every
-run the bench waits until traffic has drained and ``STATUS.idle`` is 1, requires that no expected verdict is left,
-and compares every counter and ``STATUS.pending_overflow`` with the model.
+At a core reset the expected verdicts are withdrawn. One that still leaves in the first cycles of the reset, before
+the reset reaches egress, is accepted. At the end of every run the bench waits until traffic has drained and
+``STATUS.idle`` is 1, requires that no expected verdict is left, and compares every counter and
+``STATUS.pending_overflow`` with the model.
 
 
 Runs
@@ -90,19 +92,26 @@ Runs
    * - Run
      - What it does and checks
    * - ``+test=workload``
-     - the throughput workload (see Throughput), with ``egr_tready`` held high; prints ``FIGURE bytes_per_cycle`` and
-       ``FIGURE lanes``
+     - the throughput workload (see Throughput) with ``egr_tready`` held high. It prints ``FIGURE bytes_per_cycle``
+       and ``FIGURE lanes`` and fails below 95% of the lanes
    * - ``+test=latency``
-     - one request and one response segment on each of the 16 lanes in turn, with no other traffic (see Latency);
-       prints ``FIGURE header_to_lookup_cycles`` and ``FIGURE accept_to_verdict_cycles`` and fails above 14 or 13
+     - one request and one response segment on each of the 16 lanes in turn, with no other traffic (see Latency).
+       It prints ``FIGURE header_to_lookup_cycles`` and ``FIGURE accept_to_verdict_cycles`` and fails above 14 or 13,
+       or when a lane of tiles 0 and 3 is not slower than every lane of tiles 1 and 2, which shows a lane choice that
+       missed its target
    * - ``+test=ordering``
      - directed cases of the ordering rules: pending matches decided at the request save before a mismatching request
        clears the bits (R3), a wait-flagged match whose request bit is already set decided at once (R4), a response
        that must not fetch ahead of a held request of its flow (S1, once with 16 requests in the lanes), the first
        response of a new connection keeping its request's matches (S2), a reused flow index whose server speaks first
        (R8), a cleared row at sequence 0 starting from the initial states without a mismatch (S5), opposite directions
-       back to back with the match on the last request byte, and a response ahead of its request; requires at least
-       one mismatch and one dropped match
+       back to back with the match on the last request byte, and a response ahead of its request. Then the four
+       cases of the protocol models: a freed slot reused by a younger segment while an older held fetch of its flow
+       still waits (M1), a response restart while the request scans towards its only match (M2) and after a waiting
+       match was earned (M3), and three segments in one bank on consecutive beats, whose first lookup may come at
+       most four cycles later than when idle (M4). Last, four flows fill all 64 pending entries with match bits above
+       7 and 23, an entry freed by one flow is taken by another, and a wait-flagged response runs in every lane and
+       context. At least one mismatch and one dropped match must occur
    * - ``+test=burst``
      - eight segments of one flow followed by eight of other flows, which must all be taken within 1,024 cycles, then
        24 segments of one flow, which must be scanned at 0.90 bytes per cycle or more, then interleaved bursts of both
@@ -115,31 +124,33 @@ Runs
        its write-1-to-clear
    * - ``+test=core_reset``
      - a core reset while a response of a flow with a set request bit is scanning, landing on a data beat in mid-segment
-       with half the traffic still queued; an APB access during the reset must end with ``PSLVERR`` in its first cycle,
-       the access right after it must be refused or correct, beats are discarded until a start beat, and the flow
-       carries no stale match or busy bit afterwards
+       with half the traffic still queued. An APB access during the reset must end with ``PSLVERR`` in its first
+       cycle, the access right after it must be refused or correct, beats are discarded until a start beat, and the
+       flow carries no stale match or busy bit afterwards
    * - ``+test=apb_reset``
      - twelve APB resets of 50 ns during traffic with ``egr_tready`` low 20% of the time, each landing in a further
-       ``apb_pclk`` cycle of a write or a read; the first access after each must be served, and the written register
+       ``apb_pclk`` cycle of a write or a read. The first access after each must be served, and the written register
        must hold either its old or its new value
    * - ``+test=reset_min +seed=3``
      - a core reset, an APB reset and both together, each at the minimum length of 40 ns, after random register
-       contents and traffic; then each of the three landing in every ``apb_pclk`` cycle of a read and of a write and
-       in the three cycles after it, each followed by an access and a request and response pair through the engine
+       contents and traffic. Then each of the three lands in every ``apb_pclk`` cycle of a read and of a write and in
+       the three cycles after it, each followed by an access and a request and response pair through the engine
    * - ``+test=egress_hold``
-     - ``egr_tready`` held low until the egress queue and the condition unit's output are full; register reads must
+     - ``egr_tready`` held low until the egress queue and the condition unit's output are full. Register reads must
        still complete, a flow clear must wait for its flow's segments in the lanes and a later segment of that flow
        must wait for the clear (S3), posted writes must be refused while the holding register is full (S4), and all
        verdicts must arrive once ``egr_tready`` is released
    * - ``+test=tables``
      - table rows written to all lanes and to single lanes and read back in both halves on all 16 lanes, the write
-       data registers, ``SIG`` and ``INIT_STATE`` read back, table accesses and a clear of all flows refused while
+       data registers, every ``SIG`` entry and ``INIT_STATE`` written with a value of its own and with unnamed bits
+       set and read back, table accesses and a clear of all flows refused while
        running or not idle, a clear of all flows that removes a set match bit, a counter clear, and traffic over every
        lane afterwards
    * - ``+test=random +seed=7``
      - 300 random segments over 24 flows in six phases, with stray ``ing_tkeep`` and ``ing_tuser`` bits, empty last
-       beats, gaps between beats, empty, short, long, oversize and cut segments, stray beats, sequence gaps, flow
-       clears between phases and ``egr_tready`` low up to 70% of the time
+       beats, gaps between beats, empty, short, long, oversize and cut segments, stray beats, sequence gaps in both
+       directions (a response gap can meet a scanning request), flow clears between phases and ``egr_tready`` low up
+       to 70% of the time
 
 
 Latency
@@ -150,8 +161,8 @@ only the ports, so it measures them through the tile time counter. Let E be the 
 is sampled high. A tile's time reads n in the cycle that starts at edge E+3+n (modulo 256), so the bench converts any
 of its own cycles to tile time.
 
-For each lane in turn the run gives a core reset of 50 ns, restores the configuration, and fills the lanes below the
-target with segments of another flow, so that the lane choice (most free words, ties to the lowest lane) lands on the
+Before every lane but the first, the run gives a core reset of 50 ns and restores the configuration. It then fills
+the lanes below the target with held segments of another flow, so that the lane choice (most free words, ties to the lowest lane) lands on the
 target. It then sends a 32-byte request segment whose first byte accepts the request signature of bit 3, waits 300
 cycles until it is saved, and sends a 32-byte response segment whose first byte accepts a response signature that
 needs bit 3. The first lookup of that segment (cycle L) reads the accepting transition, so the accepting state is in
@@ -164,7 +175,7 @@ the response's start beat and t2 the first cycle with ``egr_tvalid`` high for it
 The run fails if the verdict comes from the pending buffer. Lanes are taken in the order 0, 3, 4, 7, 8, 11, 12, 15,
 then the others.
 
-.. list-table:: Measured latency at commit c07171d (cycles)
+.. list-table:: Measured latency at commits c07171d and 34ab4b4 (cycles)
    :header-rows: 1
 
    * - Tile
@@ -206,7 +217,7 @@ transitions are rare (956 in 642,027 bytes, about one in 670). ``egr_tready`` is
 its reset value of 48. The rate is the bytes taken at ingress between the start beats of segment 64 and segment 448,
 over the cycles between them.
 
-.. list-table:: Throughput at commit c07171d
+.. list-table:: Throughput at commits c07171d and 34ab4b4
    :header-rows: 1
 
    * - Figure
@@ -225,13 +236,14 @@ over the cycles between them.
      - 15.47 to 15.63 over five seeds
 
 The bench figure is above the model's range. Note that the model returns a word's credit when the word's last byte is
-scanned, while the lane returns it when it copies the word into its staging buffer, up to 64 cycles earlier.
+scanned, while the lane returns it when it copies the word into its two-word staging buffer, which in steady scanning
+is about 64 cycles earlier.
 
 
 Results
 -------
 
-.. list-table:: Runs at commit c07171d
+.. list-table:: Runs at commit 34ab4b4
    :header-rows: 1
 
    * - Run
@@ -253,11 +265,11 @@ Results
      - pass
      - 9 and 9 cycles
    * - ``+test=ordering``
-     - 26,457
-     - 351
-     - 17
+     - 49,421
+     - 3,218
+     - 136
      - pass
-     -
+     - M4 case: first lookup after 12 cycles, 9 when idle
    * - ``+test=burst``
      - 54,782
      - 1,610
@@ -295,15 +307,15 @@ Results
      - pass
      - two flow clears posted, the third refused
    * - ``+test=tables``
-     - 37,819
-     - 967
-     - 19
+     - 51,862
+     - 1,264
+     - 13
      - pass
      -
    * - ``+test=random +seed=7``
-     - 36,109
-     - 6,704
-     - 178
+     - 38,079
+     - 6,525
+     - 172
      - pass
      -
 
@@ -318,10 +330,9 @@ Not covered
   the same rows that it can read.
 * The order of verdicts of different flows. The scoreboard keeps one queue per flow, and within a flow it orders only
   the verdicts decided at once.
-* A full pending buffer, which is reached only in the directed case of ``+test=errors``.
-* The four cases found by the protocol models (slot reuse, two response restarts while a request scans, the two-cycle
-  bank wait). They have no directed case. Random traffic reaches ``clear_on_save`` only by chance, because the
-  generator sends a response sequence gap only when the latest request of its flow set no match bit.
+* A full pending buffer, which is reached only in directed cases (``+test=errors`` and ``+test=ordering``).
+* ``clear_on_save`` beyond the directed cases M2 and M3. Random traffic reaches it only when a response gap happens
+  to meet a scanning request of its flow, and no run counts how often that happens.
 * A counter clear and a counted event, or a write-1-to-clear and a pending overflow, in the same ``clk`` cycle.
 * Reads of write-only registers, and a ``TBL_CMD`` that names a lane that does not exist, which cannot happen at four
   lanes per tile.

@@ -60,4 +60,4 @@ detailed placement, with its utilization of the core (macros and cells over the 
      - not run
      - 14,532, 59%
 
-Records: :doc:`trial-1` (first placement of every level).
+Records: trial-1.rst (first placement of every level).
