@@ -22,6 +22,11 @@ early: place-tile synth-condition synth-top
 	$(SIGNOFF) run signoff/condition.toml --early build/condition/synth/pse_condition.v --out build/signoff/condition.early
 	$(SIGNOFF) run signoff/top.toml --early build/top/synth/pse_top.v --out build/signoff/top.early
 
+# small placement pictures for the documents, made by flow/scripts/image.tcl
+doc-images: place-tile place-condition place-top
+	mkdir -p doc/images
+	for level in $(LEVELS); do cp build/$$level/$${level}_small.png doc/images/$${level}_placed.png; done
+
 -include model/murphi/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk

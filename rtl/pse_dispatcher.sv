@@ -46,6 +46,7 @@ module pse_dispatcher
   output logic idle
 );
 
+  localparam int ENTRIES = SLOTS + 1;
   localparam int BEAT_BYTES = 16;
   localparam int BYTE_BITS = 5;
   localparam int CHUNK_BITS = 23;
@@ -127,13 +128,27 @@ module pse_dispatcher
   logic [LANES-1:0] has_word;
   logic best_valid;
   logic [SLOT_BITS-1:0] best_slot;
+  logic [SLOTS-1:0] best_onehot;
   logic [LANE_BITS-1:0] best_lane;
   logic lane_word;
-  logic best_word;
   logic alloc_ok;
-  logic clear_hold;
+  logic clear_free;
   logic [SLOTS-1:0] slot_free;
   logic slots_idle;
+
+  // flow clear and the slot entries' flow compare
+  logic clear_take;
+  logic clear_take_q;
+  logic [FLOW_BITS-1:0] clear_flow_q;
+  logic [ENTRIES-1:0] entry_match_q;
+  logic [ENTRIES-1:0] skid_match_q;
+  logic [ENTRIES-1:0][FLOW_BITS-1:0] entry_flow;
+  logic [FLOW_BITS-1:0] port_flow;
+  logic [FLOW_BITS-1:0] held_flow;
+  logic [FLOW_BITS-1:0] new_flow;
+  logic new_port_match;
+  logic new_skid_match;
+  logic new_held_match;
 
   // segment bus register
   logic bus_clk;
@@ -214,8 +229,7 @@ module pse_dispatcher
   // lane choice
   assign best_lane = best_slot[SLOT_BITS-1:1];
   assign lane_word = has_word[lane_q];
-  assign best_word = has_word[best_lane];
-  assign alloc_ok = best_valid && best_word && !clear_hold;
+  assign alloc_ok = best_valid && !clear_take_q;
 
   // One bus beat per cycle. Every ingress beat starts on an even beat of its segment, so its
   // first half (and the empty beat that closes a segment) starts a payload word and needs a
@@ -356,6 +370,72 @@ module pse_dispatcher
     end
   end
 
+  // A posted flow clear takes its slot entry in the cycle after the handshake. No segment is
+  // allocated in that cycle, so the entries need only a registered select for the new flow.
+  assign clear_ready = clear_free && !clear_take_q;
+  assign clear_take = clear_valid && clear_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_take_q <= 1'b0;
+    end else begin
+      clear_take_q <= clear_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_take) begin
+      clear_flow_q <= clear_flow;
+    end
+  end
+
+  // Each slot entry's flow is compared a cycle ahead with the next new entry's flow, so that an
+  // allocation finds its older entries in flops and still registers its fetch in the same cycle.
+  // The compare sits beside the ingress pins, and a beat from the port meets no select before it.
+  // The late head load only chooses among results. With ready_q high the skid buffer is empty.
+  assign port_flow = port_beat.user[9:0];
+  assign held_flow = clear_take ? clear_flow : flow;
+  assign new_flow = clear_take_q ? clear_flow_q : flow;
+  assign new_port_match = new_flow == port_flow;
+  assign new_skid_match = new_flow == skid_q.user[9:0];
+  assign new_held_match = new_flow == held_flow;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_match
+    logic taken;
+    logic port_compare;
+    logic port_match;
+    logic skid_match;
+    logic held_match;
+    logic from_port;
+    logic other_match;
+
+    // an entry taken in this cycle is compared by the flow it stores
+    if (e == SLOTS) begin : g_clear
+      assign taken = clear_take_q;
+    end else begin : g_slot
+      assign taken = alloc && best_onehot[e];
+    end
+
+    assign port_compare = entry_flow[e] == port_flow;
+    assign port_match = taken ? new_port_match : port_compare;
+    assign skid_match = taken ? new_skid_match : skid_match_q[e];
+    assign held_match = taken ? new_held_match : entry_flow[e] == held_flow;
+
+    // the port's compare comes last
+    assign from_port = head_load && !clear_take && ready_q && !taken;
+    assign other_match = !head_load || clear_take ? held_match
+                       : ready_q ? new_port_match
+                       : skid_match;
+
+    always_ff @(posedge clk) begin
+      entry_match_q[e] <= from_port ? port_compare : other_match;
+    end
+
+    always_ff @(posedge clk) begin
+      skid_match_q[e] <= accept ? port_match : skid_match;
+    end
+  end
+
   // segment bus register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,7 +486,8 @@ module pse_dispatcher
     .alloc_lane(best_lane),
     .has_word(has_word),
     .best_valid(best_valid),
-    .best_slot(best_slot)
+    .best_slot(best_slot),
+    .best_onehot(best_onehot)
   );
 
   pse_dispatcher_slots u_slots (
@@ -415,13 +496,15 @@ module pse_dispatcher
     .scan_en(scan_en),
     .alloc_valid(alloc),
     .alloc_slot(best_slot),
+    .alloc_onehot(best_onehot),
     .alloc_flow(flow),
     .alloc_dir(dir),
     .alloc_seq(seq),
-    .clear_valid(clear_valid),
-    .clear_flow(clear_flow),
-    .clear_ready(clear_ready),
-    .clear_hold(clear_hold),
+    .entry_match(entry_match_q),
+    .entry_flow(entry_flow),
+    .clear_take(clear_take_q),
+    .clear_take_flow(clear_flow_q),
+    .clear_free(clear_free),
     .slot_free(slot_free),
     .idle(slots_idle),
     .fch_valid(fch_valid),

@@ -12,7 +12,8 @@ module pse_dispatcher_lanes
   input  logic [LANE_BITS-1:0] alloc_lane,
   output logic [LANES-1:0] has_word,
   output logic best_valid,
-  output logic [SLOT_BITS-1:0] best_slot
+  output logic [SLOT_BITS-1:0] best_slot,
+  output logic [SLOTS-1:0] best_onehot
 );
 
   localparam int COUNT_BITS = $clog2(RING_WORDS + 1);
@@ -42,6 +43,9 @@ module pse_dispatcher_lanes
   logic [LANES-1:0] credit_q;
   logic [COUNT_BITS-1:0] free_q [LANES];
   logic [LANES-1:0] ctx_q;
+  logic [LANES-1:0] has_word_next;
+  logic [LANES-1:0] word_after_take;
+  logic [LANES-1:0] word_after_idle;
   logic [LANES-1:0] eligible;
   candidate_t [GROUPS*GROUP_LANES-1:0] lane_candidate;
   candidate_t [GROUP_LANES-1:0] group_q;
@@ -49,6 +53,7 @@ module pse_dispatcher_lanes
   logic best_eligible_q;
   logic [LANE_BITS-1:0] best_lane_q;
   logic best_ctx_q;
+  logic best_word_q;
   logic alloc_q;
   logic alloc_before_q;
 
@@ -86,7 +91,18 @@ module pse_dispatcher_lanes
       end
     end
 
-    assign has_word[l] = free_q[l] != '0;
+    // whether the lane has a free word in the next cycle, so the lane choice starts from flops
+    assign word_after_take[l] = credit_q[l] ? free_q[l] != '0 : free_q[l] > COUNT_BITS'(1);
+    assign word_after_idle[l] = credit_q[l] || free_q[l] != '0;
+    assign has_word_next[l] = take ? word_after_take[l] : word_after_idle[l];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        has_word[l] <= 1'b1;
+      end else begin
+        has_word[l] <= has_word_next[l];
+      end
+    end
 
     assign eligible[l] = slot_free[2*l + int'(ctx_q[l])] && free_q[l] >= COUNT_BITS'(min_free);
     assign lane_candidate[l] = {eligible[l], free_q[l], LANE_BITS'(l), ctx_q[l]};
@@ -122,10 +138,23 @@ module pse_dispatcher_lanes
   always_ff @(posedge clk) begin
     best_lane_q <= best.lane;
     best_ctx_q <= best.ctx;
+    if (take_valid && take_lane == best.lane) begin
+      best_word_q <= word_after_take[best.lane];
+    end else begin
+      best_word_q <= word_after_idle[best.lane];
+    end
+  end
+
+  // the chosen slot also one-hot, so that the slot entries decode nothing after an allocation
+  for (genvar s = 0; s < SLOTS; s++) begin : g_onehot
+    always_ff @(posedge clk) begin
+      best_onehot[s] <= {best.lane, best.ctx} == SLOT_BITS'(s);
+    end
   end
 
   // The choice is two cycles old. An allocation in either of those cycles changed the chosen
-  // lane's next slot, so the choice is not used until it has been recomputed.
+  // lane's next slot, so the choice is not used until it has been recomputed. The chosen lane
+  // must also have a free word now for the segment's first beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_q <= 1'b0;
@@ -136,7 +165,7 @@ module pse_dispatcher_lanes
     end
   end
 
-  assign best_valid = best_eligible_q && !alloc_q && !alloc_before_q;
+  assign best_valid = best_eligible_q && best_word_q && !alloc_q && !alloc_before_q;
   assign best_slot = {best_lane_q, best_ctx_q};
 
 endmodule

@@ -7,13 +7,15 @@ module pse_dispatcher_slots
 
   input  logic alloc_valid,
   input  logic [SLOT_BITS-1:0] alloc_slot,
+  input  logic [SLOTS-1:0] alloc_onehot,
   input  logic [FLOW_BITS-1:0] alloc_flow,
   input  logic alloc_dir,
   input  logic [SEQ_BITS-1:0] alloc_seq,
-  input  logic clear_valid,
-  input  logic [FLOW_BITS-1:0] clear_flow,
-  output logic clear_ready,
-  output logic clear_hold,
+  input  logic [SLOTS:0] entry_match,
+  output logic [SLOTS:0][FLOW_BITS-1:0] entry_flow,
+  input  logic clear_take,
+  input  logic [FLOW_BITS-1:0] clear_take_flow,
+  output logic clear_free,
   output logic [SLOTS-1:0] slot_free,
   output logic idle,
 
@@ -67,6 +69,12 @@ module pse_dispatcher_slots
   logic [ENTRIES-1:0] wait_request_issue_q;
   logic [ENTRIES-1:0] wait_response_q;
 
+  // The lowest ready held entry is chosen a cycle before its fetch is issued. A ready held entry
+  // stays ready until it issues, so the choice never goes stale. A lower entry that becomes
+  // ready replaces it.
+  logic [ENTRIES-1:0] staged_q;
+  logic staged_valid_q;
+
   // registered events
   logic done_valid_q;
   logic [ID_BITS-1:0] done_id_q;
@@ -76,8 +84,6 @@ module pse_dispatcher_slots
   logic [CREDIT_BITS-1:0] credit_q;
 
   logic [ENTRIES-1:0] busy;
-  logic clear_take_q;
-  logic [FLOW_BITS-1:0] clear_flow_q;
   logic [ENTRIES-1:0] freeing;
   logic [FLOW_BITS-1:0] new_flow;
   logic [ENTRIES-1:0] same_flow;
@@ -97,6 +103,9 @@ module pse_dispatcher_slots
   logic [ENTRIES-1:0] ready;
   logic [READY_GROUPS-1:0] group_ready;
   logic [ENTRIES-1:0] first_ready;
+  logic [ENTRIES-1:0] below_staged;
+  logic lower_ready;
+  logic stage_load;
   logic grant_valid;
   logic [ENTRIES-1:0] grant;
   logic [FLOW_BITS-1:0] held_flow;
@@ -105,6 +114,7 @@ module pse_dispatcher_slots
   logic [ID_BITS-1:0] held_id;
   logic issue_valid;
   logic fetch_clk;
+  logic stage_clk;
 
   assign busy = held_q | issued_q;
 
@@ -127,34 +137,34 @@ module pse_dispatcher_slots
     end
   end
 
+  // entry freed by a save done, decoded as it arrives
   for (genvar e = 0; e < ENTRIES; e++) begin : g_freeing
-    assign freeing[e] = done_valid_q && done_id_q == ID_BITS'(e);
-  end
+    logic named;
 
-  // A posted flow clear enters its entry in the cycle after the handshake. No segment is
-  // allocated in that cycle, so the flow compare needs only a registered select.
-  assign clear_ready = !busy[CLEAR] && !clear_take_q;
-  assign clear_hold = clear_take_q;
+    if (e == CLEAR) begin : g_clear
+      assign named = rep_done_clear;
+    end else begin : g_slot
+      assign named = !rep_done_clear && rep_done_slot == SLOT_BITS'(e);
+    end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clear_take_q <= 1'b0;
-    end else begin
-      clear_take_q <= clear_valid && clear_ready;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        freeing[e] <= 1'b0;
+      end else begin
+        freeing[e] <= rep_done_valid && named;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear_valid && clear_ready) begin
-      clear_flow_q <= clear_flow;
-    end
-  end
+  // A posted flow clear enters its entry in the cycle after the handshake, in which no segment
+  // is allocated.
+  assign clear_free = !busy[CLEAR];
+  assign new_flow = clear_take ? clear_take_flow : alloc_flow;
 
-  // older entries of the new segment or flow clear
-  assign new_flow = clear_take_q ? clear_flow_q : alloc_flow;
-
+  // Older entries of the new segment or flow clear. The flow compare was made a cycle earlier
+  // beside the ingress registers.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
-    assign same_flow[e] = busy[e] && !freeing[e] && flow_q[e] == new_flow;
+    assign same_flow[e] = busy[e] && !freeing[e] && entry_match[e];
   end
 
   assign older_request_hit = same_flow & youngest_request_q;
@@ -164,8 +174,8 @@ module pse_dispatcher_slots
   assign new_wait_response = |older_response_hit;
   assign new_older_request = encode(older_request_hit);
   assign new_older_response = encode(older_response_hit);
-  assign new_request_kind = clear_take_q || (alloc_valid && alloc_dir == DIR_REQUEST);
-  assign new_response_kind = clear_take_q || (alloc_valid && alloc_dir == DIR_RESPONSE);
+  assign new_request_kind = clear_take || (alloc_valid && alloc_dir == DIR_REQUEST);
+  assign new_response_kind = clear_take || (alloc_valid && alloc_dir == DIR_RESPONSE);
 
   // a request waits for every older entry to be free, a response for older responses to be
   // free and older requests to be issued
@@ -177,10 +187,8 @@ module pse_dispatcher_slots
                                       : wait_request_q[e] || wait_response_q[e];
   end
 
-  // fetch issue: the new segment first, then the lowest held entry
-  assign credit_ok = credit_q != '0;
-  assign issue_new = alloc_valid && !new_blocked && credit_ok;
-  assign ready = held_q & ~blocked;
+  // held fetch choice, among ready entries other than the staged one
+  assign ready = held_q & ~blocked & ~staged_q;
 
   // lowest ready entry, looked up in groups of eight to keep the chain short
   for (genvar g = 0; g < READY_GROUPS; g++) begin : g_ready_group
@@ -209,28 +217,66 @@ module pse_dispatcher_slots
     end
   end
 
-  assign grant_valid = credit_ok && !issue_new && ready != '0;
-  assign grant = grant_valid ? first_ready : '0;
+  // entries below the staged one
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      below_staged[e] = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (i > e) begin
+          below_staged[e] = below_staged[e] || staged_q[i];
+        end
+      end
+    end
+  end
+
+  assign lower_ready = |(ready & below_staged);
+
+  // fetch issue: the new segment first, then the staged entry
+  assign credit_ok = credit_q != '0;
+  assign issue_new = alloc_valid && !new_blocked && credit_ok;
+  assign grant_valid = credit_ok && !issue_new && staged_valid_q;
+  assign grant = grant_valid ? staged_q : '0;
   assign issue_valid = issue_new || grant_valid;
+  assign stage_load = !staged_valid_q || grant_valid || lower_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid_q <= 1'b0;
+    end else if (stage_load) begin
+      staged_valid_q <= ready != '0;
+    end
+  end
+
+  // The staged entry needs no reset: the stage loads in every reset cycle, when no entry is held.
+  pse_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_load),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    staged_q <= first_ready;
+  end
 
   always_comb begin
     held_flow = '0;
     held_dir = 1'b0;
     held_seq = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (first_ready[e]) begin
+      if (staged_q[e]) begin
         held_flow = held_flow | flow_q[e];
         held_dir = held_dir | response_q[e];
       end
     end
     for (int e = 0; e < SLOTS; e++) begin
-      if (first_ready[e]) begin
+      if (staged_q[e]) begin
         held_seq = held_seq | seq_q[e];
       end
     end
   end
 
-  assign held_id = encode(first_ready);
+  assign held_id = encode(staged_q);
 
   // fetch output
   always_ff @(posedge clk) begin
@@ -256,11 +302,11 @@ module pse_dispatcher_slots
       fch_seq <= alloc_seq;
       fch_slot <= alloc_slot;
     end else begin
-      fch_op <= first_ready[CLEAR];
+      fch_op <= staged_q[CLEAR];
       fch_flow <= held_flow;
       fch_dir <= held_dir;
       fch_seq <= held_seq;
-      fch_slot <= first_ready[CLEAR] ? '0 : SLOT_BITS'(held_id);
+      fch_slot <= staged_q[CLEAR] ? '0 : SLOT_BITS'(held_id);
     end
   end
 
@@ -304,12 +350,12 @@ module pse_dispatcher_slots
     logic [ID_BITS-1:0] stored_older_response;
 
     if (e == CLEAR) begin : g_clear
-      assign take = clear_take_q;
+      assign take = clear_take;
       assign take_issue = 1'b0;
       assign take_request = 1'b1;
       assign take_response = 1'b1;
     end else begin : g_slot
-      assign take = alloc_valid && alloc_slot == SLOT_BITS'(e);
+      assign take = alloc_valid && alloc_onehot[e];
       assign take_issue = issue_new;
       assign take_request = alloc_dir == DIR_REQUEST;
       assign take_response = alloc_dir == DIR_RESPONSE;
@@ -347,6 +393,7 @@ module pse_dispatcher_slots
     end
 
     assign flow_q[e] = stored_flow;
+    assign entry_flow[e] = stored_flow;
     assign response_q[e] = stored_response;
     assign older_request_q[e] = stored_older_request;
     assign older_response_q[e] = stored_older_response;

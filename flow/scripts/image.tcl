@@ -16,5 +16,6 @@ set view [list \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Misc/Detailed view" visible true} \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
-  [list save_image -resolution [expr {$height / 1200.0}] $::env(PSE_BUILD)/${level}_placed.png]]
+  [list save_image -resolution [expr {$height / 1200.0}] $::env(PSE_BUILD)/${level}_placed.png] \
+  [list save_image -resolution [expr {$height / 400.0}] $::env(PSE_BUILD)/${level}_small.png]]
 gui::show [join $view "; "] false
