@@ -59,5 +59,25 @@ detailed placement, with its utilization of the core (macros and cells over the 
      - not run
      - not run
      - 14,532, 59%
+   * - trial-3
+     - 8cfbf88
+     - condition
+     - detailed placement
+     - -7
+     - -24
+     - not run
+     - not run
+     - not run
+     - 9,453, 60%
+   * - trial-4
+     - 53c67f2
+     - top
+     - detailed placement
+     - -41
+     - -235
+     - not run
+     - not run
+     - not run
+     - see the trial-1 record
 
 Records: trial-1.rst (first placement of every level).

@@ -66,3 +66,29 @@ Not checked in this run
 
 No clock tree, hold repair, routing, IR drop or DRC. Utilization is 59% (tile) and 60% (condition unit) against the
 54% and 52% that fix the outline at freeze. The top's global placer diverged until each unit was given a region.
+
+Results of the fixes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before (trial-1)
+     - After
+     - Commit
+   * - condition unit
+     - WNS -234.1 ps, TNS -69.2 ns, about 630 failing endpoints
+     - WNS -7.2 ps, TNS -24.2 ps, 7 failing endpoints
+     - 8cfbf88 (trial-3)
+   * - top
+     - WNS -82.4 ps, TNS -5.7 ns
+     - WNS -41.1 ps, TNS -235 ps
+     - 53c67f2 (trial-4)
+
+After the fix the condition unit's worst path runs from an event queue's read pointer to the read stage's sequence
+register (-7.2 ps). The top's worst paths are now the condition unit's scan outputs to the top's ports in functional
+mode, which carry no data in that mode and keep the 400 ps ingress budget (-41.1 ps on ``scan_out[29]``), and the
+dispatcher's skid-buffer select (-17.7 ps), whose valid flop drives 312 loads through a chain of about 18 buffers.
+Functionally identical top runs differ by up to 20 ps after legalization, which moves about 1,300 repeaters placed over
+the partitions.
