@@ -1482,7 +1482,7 @@ module pse_tb;
     end
     record_verdicts = 0;
 
-    // The buses of tiles 0 and 3 pass one station, so each of their lanes must show it against every lane of tiles
+    // the buses of tiles 0 and 3 pass one station, so each of their lanes must show it against every lane of tiles
     // 1 and 2. A lane choice that misses its target lane shows up here.
     for (int f = 0; f < LANES; f++) begin
       far = f / LANES_PER_TILE == 0 || f / LANES_PER_TILE == TILES - 1;
@@ -1505,17 +1505,14 @@ module pse_tb;
       fail($sformatf("accept to verdict %0d cycles, limit 13", worst_accept));
   endtask
 
-  // Pending buffer with several flows. The request bits are remapped to 9 and 27 (and 1 and 19 for decoys), so that
-  // replays read match bits above 7 and above 23. Timing rests on one byte per cycle: each flow's request match lands
-  // near its end, long after its response's accepts.
+  // pending buffer with several flows: the request bits are remapped to 9 and 27, so that replays read match bits
+  // above 7 and above 23. Timing rests on one byte per cycle, each request matching near its end, long after the
+  // accepts of its response.
   task automatic pending_many_flows();
-    int base;
     wait_drained(40000, "before the pending case");
     wait_idle("before the pending case");
     write_sig(ST_A, sig_word(1, 0, 0, 41, 0));
     write_sig(ST_MQ, sig_word(1, 0, 0, 27, 0));
-    write_sig(ST_B, sig_word(1, 0, 0, 33, 0));
-    write_sig(ST_V, sig_word(1, 0, 0, 19, 0));
     write_sig(ST_X, sig_word(1, 1, 1, 40, 9));
     write_sig(ST_N, sig_word(1, 1, 1, 43, 27));
 
@@ -1551,39 +1548,81 @@ module pse_tb;
     wait_idle("pending buffer filled by four flows");
     check_counters();
 
-    // A wait-flagged response in every lane and context. Requests of eight flows fill lanes 0 to 7 and their
-    // responses take lanes 8 to 15. Requests of eight more flows then take lanes 8 to 15, so their responses wait
-    // for lanes 0 to 7. The second sweep starts one context later in every lane.
-    for (int sweep = 0; sweep < 2; sweep++) begin
-      if (sweep == 1) begin
+    // entries 0 to 15 and 32 to 47 of flow 1023, the others of flow 751, so that every entry's neighbour sixteen
+    // away holds the other flow; both tags have most bits set, and only 1023 earns its request bit
+    make_payload(2048);
+    plant(2040, PAT_A);
+    gen_send(1023, 0, 0);
+    make_payload(2048);
+    gen_send(751, 0, 0);
+    make_payload(512);
+    for (int k = 0; k < 16; k++) begin
+      plant(10 + 2 * k, PAT_X);
+      plant(250 + 2 * k, PAT_X);
+    end
+    gen_send(1023, 1, 0);
+    make_payload(512);
+    for (int k = 0; k < 16; k++) begin
+      plant(130 + 2 * k, PAT_X);
+      plant(370 + 2 * k, PAT_X);
+    end
+    gen_send(751, 1, 0);
+    wait_drained(40000, "pending entries of two flows in blocks of sixteen");
+    wait_idle("pending entries of two flows in blocks of sixteen");
+
+    // flow 312 holds entries 0 to 42, so entry 42 is the last of its replays
+    make_payload(2048);
+    plant(2040, PAT_A);
+    gen_send(312, 0, 0);
+    make_payload(200);
+    for (int k = 0; k < 43; k++)
+      plant(10 + 2 * k, PAT_X);
+    gen_send(312, 1, 0);
+    wait_drained(40000, "one pending entry left to a flow");
+    wait_idle("one pending entry left to a flow");
+
+    // inserts of two flows interleaved cycle by cycle; only flow 314 earns its request bit
+    make_payload(2048);
+    plant(2040, PAT_A);
+    gen_send(314, 0, 0);
+    make_payload(2048);
+    gen_send(315, 0, 0);
+    for (int f = 314; f < 316; f++) begin
+      make_payload(200);
+      for (int k = 0; k < 20; k++)
+        plant(10 + 4 * k + (f - 314), PAT_X);
+      gen_send(f, 1, 0);
+    end
+    wait_drained(40000, "interleaved pending entries of two flows");
+    wait_idle("interleaved pending entries of two flows");
+    check_counters();
+
+    // a wait-flagged response in every lane and context: one long request takes the lowest free lane and fifteen
+    // short responses of its flow take the other lanes, each fetching only after the one before it is saved, so
+    // their start fields come long after their data. In rounds 1, 4 and 6 a short request first takes lane 0, so the
+    // long one lands in lane 1, and round 2 puts one segment in every lane. That gives every lane a response in
+    // both of its contexts.
+    for (int round = 0; round < 7; round++) begin
+      if (round == 2) begin
         for (int l = 0; l < LANES; l++) begin
           make_payload(64);
           gen_send(380 + l, 0, 0);
         end
-        wait_drained(20000, "context shift");
-        wait_idle("context shift");
-      end
-      for (int half = 0; half < 2; half++) begin
-        base = 320 + 20 * sweep + 8 * half;
-        for (int i = 0; i < 8; i++) begin
-          make_payload(2048);
-          if (i == 3 || i == 6) begin
-            plant(2030, PAT_B);
-            plant(2040, PAT_V);
-          end else begin
-            plant(2030, PAT_A);
-            plant(2040, PAT_MQ);
-          end
-          gen_send(base + i, 0, 0);
+      end else begin
+        if (round == 1 || round == 4 || round == 6) begin
+          make_payload(64);
+          gen_send(379, 0, 0);
         end
-        for (int i = 0; i < 8; i++) begin
-          make_payload(192);
+        make_payload(2048);
+        plant(2030, PAT_A);
+        plant(2040, PAT_MQ);
+        gen_send(360 + round, 0, 0);
+        for (int k = 0; k < LANES - 1; k++) begin
+          make_payload(64);
           plant(10, PAT_X);
           plant(40, PAT_N);
-          gen_send(base + i, 1, 0);
+          gen_send(360 + round, 1, 0);
         end
-        wait_ingress_empty(20000);
-        wait_cycles(400);
       end
       wait_drained(40000, "wait flag in every lane");
       wait_idle("wait flag in every lane");
@@ -2123,6 +2162,11 @@ module pse_tb;
     gen_forget_all();
     opt_user_junk = 1;
 
+    // signature entries that traffic never reads, to be cleared by the reset
+    for (int n = 0; n < 64; n++)
+      if (standard_sig[n] == 0)
+        write_sig(n, (rnd() & SIG_MASK) | 32'h1);
+
     // R5: flow 50 has its request bit set and a response scanning when the reset comes
     make_payload(64);
     plant(3, PAT_A);
@@ -2162,6 +2206,8 @@ module pse_tb;
     $display("core reset: first access after the reset %s", error ? "refused" : "served");
     recover_core();
     gen_forget_all();
+    for (int n = 0; n < 64; n++)
+      apb_expect(REG_SIG + 16'(4 * n), standard_sig[n], '1);
 
     // after the reset: no stale match and no stale busy bit on flow 50
     make_payload(64);
@@ -2314,6 +2360,34 @@ module pse_tb;
     end
     egress_mode = 0;
     random_traffic(30, 12, 60);
+    wait_drained(40000, "egress hold traffic");
+    wait_idle("egress hold traffic");
+
+    // fetches queue up behind a stopped pipeline; their flows continue at sequences with bit 31 clear
+    for (int f = 90; f < 96; f++) begin
+      make_payload(64);
+      send_segment(f, 0, 32'h0100_0000 + 32'(4096 * (f - 90)));
+      gen_next[f][0] = 32'h0100_0000 + 32'(4096 * (f - 90)) + 64;
+      gen_started[f][0] = 1;
+    end
+    wait_drained(20000, "fetch queue setup");
+    wait_idle("fetch queue setup");
+    egress_mode = 2;
+    for (int f = 96; f < 100; f++) begin
+      make_payload(128);
+      for (int k = 0; k < 5; k++)
+        plant(10 + 20 * k, PAT_Z);
+      gen_send(f, 1, 0);
+    end
+    wait_ingress_empty(20000);
+    wait_cycles(2000);
+    for (int f = 90; f < 96; f++) begin
+      make_payload(64);
+      gen_send(f, 0, 0);
+    end
+    wait_ingress_empty(20000);
+    wait_cycles(500);
+    egress_mode = 0;
     finish_run("egress_hold");
   endtask
 
