@@ -311,3 +311,17 @@ Limitations
 - The scan simulation of the top takes about 8 minutes in Icarus, a partition about 1 minute.
 - The placed databases have no clock tree yet. Once the flow writes the routed netlists, the scan simulation should
   be run on them (``scan-sim-LEVEL CHECK_DB_LEVEL=...``).
+
+Floorplan and scan targets
+--------------------------
+
+``scripts/check_floorplan.tcl`` (``make check-floorplan-LEVEL``, run on the tile in CI) holds a placed database and the
+flow's settings in ``flow/LEVEL/settings.tcl`` to the floorplan and scan targets: the outline, utilization within the
+stated tolerance of its target, every macro placed legally inside the core, no macro turned by 90 degrees, no standard
+cell inside a macro's 5 um keep-out, every port on the edge that the pin plan gives it, signal and supply layers no
+higher than the level allows (M6 in a partition, M7 at the top with the reserved bands blocked), and scan chains no
+longer than 1,000 flops with at least one chain per clock domain.
+
+It was seen to fail on a copy of the condition unit's placed database in which bank 3 was turned by R90 and one flop
+was moved into bank 0's keep-out: it exited with status 1 and reported the macros, orientation and keep-out checks as
+failed. Before the tile was given five chains, it failed the tile on chains of 1,192 and 1,193 flops.
