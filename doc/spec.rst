@@ -277,8 +277,9 @@ a free word for it, taking one free word for every word started, and adds one fo
 Each slot is free, held or issued. At lane choice the slot records its flow, its direction and the set of slots of
 the same flow that are held or issued at that moment, which are all older. Its fetch is issued when none of the
 recorded slots is still held, none is issued with the same direction, and, for a request, none is an issued
-response. At most one fetch is issued per cycle, lowest slot first, while fetch credits remain. A segment whose fetch
-is not blocked issues at once, which is the latency path. A blocked segment's data still goes to its lane at once, so
+response. At most one fetch is issued per cycle while fetch credits remain. A segment whose fetch is not blocked
+issues at once, which is the latency path. A held fetch is picked one cycle ahead, the lowest slot among those ready in
+that cycle, and issues in the cycle after it becomes ready. A blocked segment's data still goes to its lane at once, so
 a blocked fetch never stops ingress. A slot returns to free when ``rep_done_valid`` names it.
 
 A freed slot is removed from every recorded set, including that of a held flow clear. A recorded slot therefore
