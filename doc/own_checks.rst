@@ -208,24 +208,24 @@ On the placed databases (``3_detail.odb``) and the RTL at the time of writing:
    * - scan shift
      - tile
      - PASS
-     - 4 chains of 1,192 and 1,193 flops, 2,433 or more bits checked each
+     - 5 chains of 954 flops
    * - scan shift
      - condition
      - PASS
-     - 6 chains of 816 and 817 flops
+     - 6 chains of 827 and 828 flops
    * - scan shift
      - top
-     - FAIL
-     - 27 of 28 chains shift correctly; chain 0 has two drivers on ``scan_out[0]`` in the written netlist
+     - PASS
+     - 32 chains of 92 to 984 flops, each shifted for 3,192 cycles
 
 At synthesis the partitions' cells and macros fill 54.8% (tile) and 55.0% (condition unit) of the same core areas.
 Scan flops, port buffers and repair add the rest by placement.
 
-Chain 0 of the top fails in the netlist, not in the database. Synthesis gives the constant 0 that ties the RTL's own
+The first run of the top failed chain 0 in the netlist, not in the database. Synthesis gives the constant 0 that ties the RTL's own
 ``scan_out[0]`` and several ``tile_index`` bits one net, named ``scan_out[0]``. Stitching moves the port to the chain's
 last flop and keeps the old net because it still has loads, under the port's name. ``write_verilog`` then writes both
 that tie net and the port as ``scan_out[0]``, so the written netlist drives the port from a ``TIELOx1`` and from the
-chain at once.
+chain at once. The stitch stage now renames such a tie net (``scan_tie_0``), and all 32 chains shift.
 
 
 Seen to fail

@@ -112,6 +112,11 @@ dict for {domain chains} $scan_chains {
     set old [$out getNet]
     $out disconnect
     $out connect $net
+
+    # a tie net that still feeds other pins keeps the port's name, so a netlist written later would drive the port twice
+    if {$old ne "NULL" && [$old getName] eq [$out getName]} {
+      $old rename "scan_tie_$index"
+    }
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
       set loads 0
       foreach iterm [$old getITerms] {
