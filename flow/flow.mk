@@ -1,7 +1,7 @@
 PSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PSE_ROOT)/build
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 7
 
 # cells and threshold voltages
 FLOW_VT ?= LVT RVT
@@ -26,7 +26,7 @@ FLOW_SDC_condition ?= $(PSE_ROOT)/flow/constraints/condition_func.sdc
 FLOW_SDC_top ?= $(PSE_ROOT)/flow/constraints/top_func.sdc
 FLOW_SDC_COMMON := $(PSE_ROOT)/flow/constraints/derates.sdc /opt/signoff/sdc.tcl
 
-FLOW_STAGES := floorplan macros pins taps grid scan place detail
+FLOW_STAGES := floorplan macros pins taps grid scan place detail cts repair groute route final
 FLOW_DB_floorplan := 2_1_floorplan
 FLOW_DB_macros := 2_2_macros
 FLOW_DB_pins := 2_3_pins
@@ -35,6 +35,11 @@ FLOW_DB_grid := 2_5_grid
 FLOW_DB_scan := 2_6_scan
 FLOW_DB_place := 3_place
 FLOW_DB_detail := 3_detail
+FLOW_DB_cts := 4_1_cts
+FLOW_DB_repair := 4_2_repair
+FLOW_DB_groute := 5_1_grt
+FLOW_DB_route := 5_2_route
+FLOW_DB_final := 6_final
 FLOW_PREVIOUS_floorplan := synth
 FLOW_PREVIOUS_macros := floorplan
 FLOW_PREVIOUS_pins := macros
@@ -43,6 +48,11 @@ FLOW_PREVIOUS_grid := taps
 FLOW_PREVIOUS_scan := grid
 FLOW_PREVIOUS_place := scan
 FLOW_PREVIOUS_detail := place
+FLOW_PREVIOUS_cts := detail
+FLOW_PREVIOUS_repair := cts
+FLOW_PREVIOUS_groute := repair
+FLOW_PREVIOUS_route := groute
+FLOW_PREVIOUS_final := route
 
 FLOW_SCRIPTS := $(PSE_ROOT)/flow/scripts
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -61,12 +71,19 @@ flow_inputs_grid = $(FLOW_SCRIPTS)/grid.tcl $(PSE_ROOT)/flow/$(1)/grid.tcl $(FLO
 flow_inputs_scan = $(FLOW_SCRIPTS)/scan.tcl
 flow_inputs_place = $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/regions.tcl)
 flow_inputs_detail = $(FLOW_SCRIPTS)/detail.tcl
+flow_inputs_cts = $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gates.tcl
+flow_inputs_repair = $(FLOW_SCRIPTS)/repair.tcl
+flow_inputs_groute = $(FLOW_SCRIPTS)/groute.tcl
+flow_inputs_route = $(FLOW_SCRIPTS)/route.tcl
+flow_inputs_final = $(FLOW_SCRIPTS)/final.tcl
 flow_settings = $(FLOW_VT) | $(FLOW_DONT_USE) | $(FLOW_THREADS)
 
-# views of a placed level, and those of the hardened blocks that a level instantiates
-flow_block_views_of = $(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1)).lef \
-  $(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1))_slow.lib $(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1))_fast.lib
+# views of a routed level, and those of the hardened blocks that a level instantiates
+flow_corners := slow typical fast
+flow_block_views_of = $(FLOW_BUILD)/$(1)/views/$(FLOW_DESIGN_$(1)).lef \
+  $(foreach corner,$(flow_corners),$(FLOW_BUILD)/$(1)/views/$(FLOW_DESIGN_$(1))_$(corner).lib)
 flow_block_views = $(foreach block,$(FLOW_BLOCKS_$(1)),$(call flow_block_views_of,$(block)))
+flow_block_gds = $(foreach block,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(block)/final.gds)
 
 flow_environment = PSE_ROOT=$(PSE_ROOT) PSE_LEVEL=$(1) PSE_DESIGN=$(FLOW_DESIGN_$(1)) PSE_BUILD=$(FLOW_BUILD)/$(1) \
   PSE_STAGE_DIR=$(FLOW_BUILD)/$(1)/stages PSE_PLATFORM=$(FLOW_PLATFORM) PSE_VT="$(FLOW_VT)" \
@@ -74,6 +91,7 @@ flow_environment = PSE_ROOT=$(PSE_ROOT) PSE_LEVEL=$(1) PSE_DESIGN=$(FLOW_DESIGN_
   PSE_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v \
   PSE_BLOCK_LEFS="$(filter %.lef,$(call flow_block_views,$(1)))" \
   PSE_BLOCK_LIBS_SLOW="$(filter %_slow.lib,$(call flow_block_views,$(1)))" \
+  PSE_BLOCK_LIBS_TYPICAL="$(filter %_typical.lib,$(call flow_block_views,$(1)))" \
   PSE_BLOCK_LIBS_FAST="$(filter %_fast.lib,$(call flow_block_views,$(1)))"
 
 # openroad in batch, with a fixed thread count so that runs repeat exactly
@@ -137,31 +155,60 @@ $(FLOW_BUILD)/$(1)/stamps/image.hash: $(FLOW_BUILD)/$(1)/stamps/detail.hash $(FL
 
 $(FLOW_BUILD)/$(1)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/stamps/image.hash $(FLOW_BUILD)/$(1)/stages/3_detail.odb
 	@echo "image $(1)"
-	@$$(call flow_openroad,$(1),image,$(FLOW_SCRIPTS)/image.tcl,QT_QPA_PLATFORM=offscreen)
+	@$$(call flow_openroad,$(1),image,$(FLOW_SCRIPTS)/image.tcl,QT_QPA_PLATFORM=offscreen PSE_IMAGE_STAGE=3_detail PSE_IMAGE_NAME=placed)
 
-# views of the placed level for the one above, one corner a session
-$(FLOW_BUILD)/$(1)/stamps/abstract.hash: $(FLOW_BUILD)/$(1)/stamps/detail.hash $(FLOW_SCRIPTS)/abstract.tcl FORCE
-	@{ cat $$<; cat $(FLOW_SCRIPTS)/abstract.tcl; } | sha256sum > $$@.new
+$(FLOW_BUILD)/$(1)/stamps/routed_image.hash: $(FLOW_BUILD)/$(1)/stamps/final.hash $(FLOW_SCRIPTS)/image.tcl FORCE
+	@{ cat $$<; cat $(FLOW_SCRIPTS)/image.tcl; } | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
 
-$(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1)).lef $(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1))_slow.lib &: $(FLOW_BUILD)/$(1)/stamps/abstract.hash $(FLOW_BUILD)/$(1)/stages/3_detail.odb
-	@echo "abstract $(1), slow corner"
-	@$$(call flow_openroad,$(1),abstract_slow,$(FLOW_SCRIPTS)/abstract.tcl,PSE_CORNER=slow PSE_NO_DRIVER=1)
+$(FLOW_BUILD)/$(1)/$(1)_routed.png: $(FLOW_BUILD)/$(1)/stamps/routed_image.hash $(FLOW_BUILD)/$(1)/stages/6_final.odb
+	@echo "image $(1), routed"
+	@$$(call flow_openroad,$(1),routed_image,$(FLOW_SCRIPTS)/image.tcl,QT_QPA_PLATFORM=offscreen PSE_IMAGE_STAGE=6_final PSE_IMAGE_NAME=routed)
 
-$(FLOW_BUILD)/$(1)/abstract/$(FLOW_DESIGN_$(1))_fast.lib: $(FLOW_BUILD)/$(1)/stamps/abstract.hash $(FLOW_BUILD)/$(1)/stages/3_detail.odb
-	@echo "abstract $(1), fast corner"
-	@$$(call flow_openroad,$(1),abstract_fast,$(FLOW_SCRIPTS)/abstract.tcl,PSE_CORNER=fast PSE_NO_DRIVER=1)
+# GDS: the routed level's wiring with the cells' layouts and the hardened blocks' GDS
+$(FLOW_BUILD)/$(1)/stamps/gds.hash: $(FLOW_BUILD)/$(1)/stamps/final.hash $(FLOW_SCRIPTS)/gds.py $(call flow_block_gds,$(1)) FORCE
+	@{ cat $$<; cat $(FLOW_SCRIPTS)/gds.py; cat $(call flow_block_gds,$(1)) | sha256sum; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) check-floorplan-$(1) clean-$(1)
-abstract-$(1): $(call flow_block_views_of,$(1))
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/stamps/gds.hash $(FLOW_BUILD)/$(1)/stages/6_final.odb
+	@echo "gds $(1)"
+	@start=$$$$(date +%s); QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_SCRIPTS)/gds.py \
+	  -rd tech=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) $(foreach macro,$(FLOW_MACROS_$(1)),$(FLOW_PLATFORM)/lef/$(macro).lef) $(filter %.lef,$(call flow_block_views,$(1)))" \
+	  -rd def_file=$(FLOW_BUILD)/$(1)/final.def -rd top=$(FLOW_DESIGN_$(1)) \
+	  -rd gds="$(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds) $(call flow_block_gds,$(1))" \
+	  -rd out=$$@.new -rd allow_empty='fake(ram|regfile).*' > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/gds.log; false; }
+	@mv $$@.new $$@ && echo "gds $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/times.txt
+
+# views of the routed level for the one above, one corner a session, from constraints without a driving cell
+$(FLOW_BUILD)/$(1)/stamps/views.hash: $(FLOW_BUILD)/$(1)/stamps/final.hash $(FLOW_SCRIPTS)/views.tcl FORCE
+	@{ cat $$<; cat $(FLOW_SCRIPTS)/views.tcl; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
+
+$(FLOW_BUILD)/$(1)/views/$(FLOW_DESIGN_$(1)).lef $(FLOW_BUILD)/$(1)/views/$(FLOW_DESIGN_$(1))_slow.lib &: $(FLOW_BUILD)/$(1)/stamps/views.hash $(FLOW_BUILD)/$(1)/stages/6_final.odb
+	@echo "views $(1), slow corner"
+	@$$(call flow_openroad,$(1),views_slow,$(FLOW_SCRIPTS)/views.tcl,PSE_CORNER=slow PSE_NO_DRIVER=1)
+
+$(foreach corner,typical fast,
+$(FLOW_BUILD)/$(1)/views/$(FLOW_DESIGN_$(1))_$(corner).lib: $(FLOW_BUILD)/$(1)/stamps/views.hash $(FLOW_BUILD)/$(1)/stages/6_final.odb
+	@echo "views $(1), $(corner) corner"
+	@$$(call flow_openroad,$(1),views_$(corner),$(FLOW_SCRIPTS)/views.tcl,PSE_CORNER=$(corner) PSE_NO_DRIVER=1)
+)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) route-$(1) gds-$(1) views-$(1) layout-$(1) check-floorplan-$(1) clean-$(1)
+views-$(1): $(call flow_block_views_of,$(1))
 synth-$(1): $(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v
 floorplan-$(1): $(FLOW_BUILD)/$(1)/stages/2_5_grid.odb
 place-$(1): $(FLOW_BUILD)/$(1)/stages/3_detail.odb $(FLOW_BUILD)/$(1)/$(1)_placed.png
+route-$(1): $(FLOW_BUILD)/$(1)/stages/6_final.odb
+gds-$(1): $(FLOW_BUILD)/$(1)/final.gds
+layout-$(1): $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/$(1)_routed.png $(call flow_block_views_of,$(1))
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/stages/3_detail.odb
 	@$$(call flow_openroad,$(1),check_floorplan,$(PSE_ROOT)/scripts/check_floorplan.tcl)
 clean-$(1):
 	rm -rf $(FLOW_BUILD)/$(1)/stages $(FLOW_BUILD)/$(1)/stamps $(FLOW_BUILD)/$(1)/synth $(FLOW_BUILD)/$(1)/orfs \
-	  $(FLOW_BUILD)/$(1)/abstract $(FLOW_BUILD)/$(1)/logs
+	  $(FLOW_BUILD)/$(1)/views $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/final.*
 endef
 
 $(foreach level,tile condition top,$(eval $(call flow_level,$(level))))

@@ -14,7 +14,16 @@ sdc = ["flow/constraints/tile_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/tile_shift.sdc"]
 
-# port budgets against the top's registers and channel wires
+# port budgets against the top's registers and channel wires; the reset comes straight
+# from a register of the top in the next channel
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

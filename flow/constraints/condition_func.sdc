@@ -20,5 +20,10 @@ source [file join [file dirname [info script]] derates.sdc]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 500 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# The reset and the configuration inputs come straight from the top's reset station and register block in the next
+# channel, so they are given 250 ps after the clock, not 500. The configuration read mux behind them is deep.
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
+set_input_delay {*}$outside -max 250 [get_ports -filter direction==input cfg_*]
 set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -20,5 +20,9 @@ source [file join [file dirname [info script]] derates.sdc]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 500 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# The reset comes straight from the top's reset station in the next channel, so it is given 250 ps after the clock,
+# not 500. The lanes' clock gates take it, and a gate's clock pin runs about 230 ps ahead of the registers.
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -2,15 +2,19 @@ set platform $::env(PSE_PLATFORM)
 set level $::env(PSE_LEVEL)
 set level_dir $::env(PSE_ROOT)/flow/$level
 set stage_dir $::env(PSE_STAGE_DIR)
+# defaults of the stages after placement, which a level's settings may change
+set setup_margin 0
+set hold_margin 10
+set layer_adjustment 0.25
+set extra_layer_adjustments {}
+set route_iterations 64
 source $level_dir/settings.tcl
 
 source $platform/liberty_suppressions.tcl
 suppress_message ODB 394
 
-proc read_libraries {corner} {
+proc read_lefs {} {
   global platform
-  set tag [dict get {slow SS fast FF} $corner]
-
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $::env(PSE_VT) {
     set short [string range $vt 0 end-2]
@@ -22,19 +26,39 @@ proc read_libraries {corner} {
   foreach lef [concat $::env(PSE_BLOCK_LEFS)] {
     read_lef $lef
   }
+}
 
+# The Liberty of one corner (slow, typical or fast), into the STA corner given by args (-corner NAME) if any.
+proc read_corner_liberty {corner args} {
+  global platform
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   # standard cells first, so that their units (ps, fF) are the constraints' units
   foreach vt $::env(PSE_VT) {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz] 0]
+      read_liberty {*}$args [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz] 0]
     }
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib] 0]
+    read_liberty {*}$args [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib] 0]
   }
+  # the kit's memories have one (typical) view, derated in the constraints
   foreach macro $::env(PSE_MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    read_liberty {*}$args $platform/lib/NLDM/$macro.lib
   }
   foreach lib [concat $::env(PSE_BLOCK_LIBS_[string toupper $corner])] {
-    read_liberty $lib
+    read_liberty {*}$args $lib
+  }
+}
+
+proc read_libraries {corner} {
+  read_lefs
+  read_corner_liberty $corner
+}
+
+# both corners in one session, for repair after the clock tree; views are never written from such a session
+proc read_libraries_both {} {
+  read_lefs
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_corner_liberty $corner -corner $corner
   }
 }
 
@@ -60,12 +84,19 @@ proc load_netlist {} {
   read_constraints
 }
 
-proc load_stage {name} {
-  read_libraries slow
+# A stage's database with the slow corner, or with both (corners both) once the clock tree is built.
+proc load_stage {name {corners slow}} {
+  if {$corners eq "both"} {
+    read_libraries_both
+  } else {
+    read_libraries slow
+  }
   read_db $::env(PSE_STAGE_DIR)/$name.odb
   set_dont_use $::env(PSE_DONT_USE)
   read_constraints
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  # the clock tree runs on M5 (19 ohm/um), not at the platform's 51 ohm/um estimate
+  set_wire_rc -clock -layer M5
 }
 
 proc save_stage {name} {
@@ -216,12 +247,27 @@ proc clock_source {iterm} {
   return ""
 }
 
-proc report_stage_timing {title} {
+proc report_stage_timing {title {hold 0}} {
   puts "== $title"
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
   report_checks -path_delay max -group_path_count 3 -format end -digits 1
   report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  if {$hold} {
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay min -group_path_count 3 -format end -digits 1
+    report_checks -path_delay min -fields {slew cap fanout} -digits 1
+  }
+}
+
+# the worst setup and hold endpoints at each corner loaded
+proc report_corner_slack {title} {
+  foreach name [sta::scenes] {
+    puts "== $title, $name corner"
+    report_checks -scenes $name -path_delay max -group_path_count 3 -format end -digits 1
+    report_checks -scenes $name -path_delay min -group_path_count 3 -format end -digits 1
+  }
 }
 
 # Port names in the order given: a name, a glob (bus bits ascending) or a bit range such as evt_data[0:63].

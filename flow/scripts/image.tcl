@@ -1,7 +1,7 @@
 source $::env(PSE_ROOT)/flow/scripts/common.tcl
-load_stage 3_detail
+load_stage $::env(PSE_IMAGE_STAGE)
 
-# placement view: cells, macros and pins, without the supply straps
+# placed or routed view: cells, macros, pins and wires, without the supply straps
 set height [microns [[[ord::get_db_block] getDieArea] dy]]
 set view [list \
   {gui::fit} \
@@ -16,6 +16,6 @@ set view [list \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Misc/Detailed view" visible true} \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
-  [list save_image -resolution [expr {$height / 1200.0}] $::env(PSE_BUILD)/${level}_placed.png] \
-  [list save_image -resolution [expr {$height / 400.0}] $::env(PSE_BUILD)/${level}_small.png]]
+  [list save_image -resolution [expr {$height / 1200.0}] $::env(PSE_BUILD)/${level}_$::env(PSE_IMAGE_NAME).png] \
+  [list save_image -resolution [expr {$height / 400.0}] $::env(PSE_BUILD)/${level}_$::env(PSE_IMAGE_NAME)_small.png]]
 gui::show [join $view "; "] false

@@ -11,6 +11,32 @@ proc center {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# the clock gate in front of a flop, or "" for a flop on the free clock
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Flops behind one clock gate follow each other, in the order of the first of them along the path. The tree clocks a
+# gated group up to 150 ps apart from the free registers, so every step between groups needs hold buffers, and the
+# steps are kept few.
+proc group_by_gate {order} {
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+  set grouped {}
+  dict for {gate flops} $groups {
+    lappend grouped {*}$flops
+  }
+  return $grouped
+}
+
 # order a column of flops upwards (or downwards) in bands, alternating direction within each band
 proc snake {flops upwards} {
   global band_height
@@ -89,6 +115,7 @@ dict for {domain chains} $scan_chains {
     set stripe [lrange $flops $first $last]
     set middle [expr {[llength $stripe] / 2}]
     set order [concat [snake [lrange $stripe 0 [expr {$middle - 1}]] 1] [snake [lrange $stripe $middle end] 0]]
+    set order [group_by_gate $order]
 
     # a chain never ends on a synchronizer's first stage
     set end [expr {[llength $order] - 1}]

@@ -1,9 +1,9 @@
 # Outline: the partitions stacked from the north (tile 0, tile 1, condition unit, tile 2, tile 3) with a channel
-# below each, 200 um wide. Channels are 11.88 um (44 rows) so that every block edge falls on the row grid.
-set die_width 200.016
+# below each, 220 um wide. Channels are 11.88 um (44 rows) so that every block edge falls on the row grid.
+set die_width 220.32
 set channel 11.88
 set tile_height 127.44
-set condition_height 92.88
+set condition_height 95.04
 set pocket 11.664
 set die_height [expr {4 * $tile_height + $condition_height + 5 * $channel}]
 set row_margin 0.27
@@ -29,7 +29,7 @@ for {set x 10.0} {$x + 10.0 <= $die_width} {set x [expr {$x + 30.0}]} {
   lappend reserved_bands [list $x [expr {$x + 10.0}]]
 }
 
-# The hub (channel 2, the condition unit and channel 1) spans 278.64 to 395.28 um. Ingress and the core clock enter
+# The hub (channel 2, the condition unit and channel 1) spans 278.64 to 397.44 um. Ingress and the core clock enter
 # on its west edge, egress leaves on its east edge, and APB and scan use the south edge beside the APB slave.
 set pin_plan {
   {{ing_tvalid ing_tready ing_tlast ing_tuser*} left M4 279.5 295}

@@ -1,0 +1,37 @@
+source $::env(PSE_ROOT)/flow/scripts/common.tcl
+set ::clock_tree_built 1
+load_stage 4_2_repair both
+
+set reports $::env(PSE_BUILD)/reports
+file mkdir $reports
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $extra_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing "global route, before repair" 1
+
+# repair with global-route parasitics; the placer's moves are routed again incrementally
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing "global route, after repair" 1
+report_corner_slack "global route, after repair"
+report_design_area
+global_connect
+check_supplies
+save_stage 5_1_grt
