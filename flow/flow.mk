@@ -26,7 +26,7 @@ FLOW_SDC_condition ?= $(PSE_ROOT)/flow/constraints/condition_func.sdc
 FLOW_SDC_top ?= $(PSE_ROOT)/flow/constraints/top_func.sdc
 FLOW_SDC_COMMON := $(PSE_ROOT)/flow/constraints/derates.sdc /opt/signoff/sdc.tcl
 
-FLOW_STAGES := floorplan macros pins taps grid scan place detail cts repair groute route final
+FLOW_STAGES := floorplan macros pins taps grid scan place detail cts repair groute route eco final
 FLOW_DB_floorplan := 2_1_floorplan
 FLOW_DB_macros := 2_2_macros
 FLOW_DB_pins := 2_3_pins
@@ -39,6 +39,7 @@ FLOW_DB_cts := 4_1_cts
 FLOW_DB_repair := 4_2_repair
 FLOW_DB_groute := 5_1_grt
 FLOW_DB_route := 5_2_route
+FLOW_DB_eco := 5_3_eco
 FLOW_DB_final := 6_final
 FLOW_PREVIOUS_floorplan := synth
 FLOW_PREVIOUS_macros := floorplan
@@ -52,7 +53,8 @@ FLOW_PREVIOUS_cts := detail
 FLOW_PREVIOUS_repair := cts
 FLOW_PREVIOUS_groute := repair
 FLOW_PREVIOUS_route := groute
-FLOW_PREVIOUS_final := route
+FLOW_PREVIOUS_eco := route
+FLOW_PREVIOUS_final := eco
 
 FLOW_SCRIPTS := $(PSE_ROOT)/flow/scripts
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -75,6 +77,7 @@ flow_inputs_cts = $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gates.tcl
 flow_inputs_repair = $(FLOW_SCRIPTS)/repair.tcl
 flow_inputs_groute = $(FLOW_SCRIPTS)/groute.tcl
 flow_inputs_route = $(FLOW_SCRIPTS)/route.tcl
+flow_inputs_eco = $(FLOW_SCRIPTS)/eco.tcl
 flow_inputs_final = $(FLOW_SCRIPTS)/final.tcl
 flow_settings = $(FLOW_VT) | $(FLOW_DONT_USE) | $(FLOW_THREADS)
 

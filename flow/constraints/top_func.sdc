@@ -32,7 +32,8 @@ set_input_delay {*}$core_outside -min 0 [get_ports egr_tready]
 set_output_delay {*}$core_outside -max 550 [get_ports {egr_tvalid egr_tdata*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {egr_tvalid egr_tdata*}]
 
-# scan ports carry no function in this mode; a loose budget keeps them timed, chain 5 against apb_pclk
+# Scan ports carry no function in this mode, and a chain may end in a tile 600 um from its port, so the chip keeps
+# them to 100 ps. Chain 5 is timed against apb_pclk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 32} {incr chain} {
@@ -40,9 +41,9 @@ for {set chain 0} {$chain < 32} {incr chain} {
   lappend core_scan_in [get_ports "scan_in[$chain]"]
   lappend core_scan_out [get_ports "scan_out[$chain]"]
 }
-set_input_delay {*}$core_outside -max 400 $core_scan_in
+set_input_delay {*}$core_outside -max 100 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 400 $core_scan_out
+set_output_delay {*}$core_outside -max 100 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # apb, south edge

@@ -1,6 +1,7 @@
 # The tree builder clocks a gate's registers 50 to 150 ps ahead of the free registers, which costs the gate's enable
-# path as much and brings hold misses between the two groups. Each gate therefore gets clock buffers in front of its
-# clock pin, one a round, until its registers' mean arrival is within half a buffer of the free registers' mean.
+# path as much and brings hold misses between the two groups. At the top it clocks the hardened blocks' registers
+# 130 to 210 ps ahead of its own. Each gate and each block therefore gets clock buffers in front of its clock pin,
+# one a round, until its registers' mean arrival is within half a buffer of the free registers' mean.
 
 proc register_clock_pins {} {
   set found {}
@@ -38,6 +39,30 @@ proc gate_of_register {iterm} {
   return ""
 }
 
+# a hardened block's own tree: the midpoint of the early and late latencies that its slow view gives
+proc block_latency {master} {
+  foreach path [concat $::env(PSE_BLOCK_LIBS_SLOW)] {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set start [string first "cell (\"$master\")" $text]
+    if {$start < 0} continue
+    set start [string first "pin(\"clk\")" $text $start]
+    set times {}
+    foreach kind {min max} {
+      set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+      if {$start < 0 || $at < 0} {
+        error "no $kind clock tree latency for $master in $path"
+      }
+      set at [string first "values(\"" $text $at]
+      set first [expr {$at + 8}]
+      lappend times [string range $text $first [expr {[string first "\"" $text $first] - 1}]]
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+  }
+  error "no slow view names $master"
+}
+
 proc pin_arrival {iterm} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [get_property $pin arrival_max_rise]
@@ -51,12 +76,39 @@ foreach iterm [register_clock_pins] {
   set gate [gate_of_register $iterm]
   dict lappend groups [expr {$gate eq "" ? "" : [$gate getName]}] $iterm
 }
+# hardened blocks are the masters that the level's block views name
+set block_masters {}
+foreach lef [concat $::env(PSE_BLOCK_LEFS)] {
+  lappend block_masters [file rootname [file tail $lef]]
+}
+set blocks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $block_masters} {
+    dict set blocks [$inst getName] [block_latency [[$inst getMaster] getName]]
+  }
+}
 if {![dict exists $groups ""]} {
   error "clock gates: no free registers to align to"
 }
 
 set added 0
-for {set round 1} {$round <= 8} {incr round} {
+# one buffer between a clock pin and its tree net, placed at the given location
+proc delay_clock_pin {clock_pin location} {
+  global block gate_buffer added
+  set tree_net [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block $gate_buffer "clock_gate_delay_$added"]
+  set net [odb::dbNet_create $block "clock_gate_delay_net_$added"]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+
+for {set round 1} {$round <= 16} {incr round} {
   estimate_parasitics -placement
   set free 0.0
   foreach iterm [dict get $groups ""] {
@@ -74,23 +126,23 @@ for {set round 1} {$round <= 8} {incr round} {
     if {$free - $mean < 12.0} continue
     incr late
 
-    # one buffer between the gate's clock pin and its tree net, placed on the gate
     set gate [$block findInst $name]
-    set clock_pin [$gate findITerm CLK]
-    set tree_net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block $gate_buffer "clock_gate_delay_$added"]
-    set net [odb::dbNet_create $block "clock_gate_delay_net_$added"]
-    $net setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $tree_net
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-    incr added
+    delay_clock_pin [$gate findITerm CLK] [$gate getLocation]
   }
-  puts [format "clock gates: round %d, free registers at %.1f ps, %d gates early" $round $free $late]
+  dict for {name latency} $blocks {
+    set clock_pin [[$block findInst $name] findITerm clk]
+    if {$free - ([pin_arrival $clock_pin] + $latency) < 12.0} continue
+    incr late
+
+    # a block's buffer goes where its tree net is driven, in the channel
+    set location {}
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set location [[$iterm getInst] getLocation] }
+    }
+    delay_clock_pin $clock_pin $location
+  }
+  puts [format "clock gates: round %d, free registers at %.1f ps, %d gates or blocks early" $round $free $late]
   if {$late == 0} break
 }
-puts "clock gates: $added delay buffers in front of clock gates"
+puts "clock gates: $added delay buffers in front of clock gates and blocks"
 global_connect

@@ -1,6 +1,6 @@
 source $::env(PSE_ROOT)/flow/scripts/common.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # fill, with decaps, in every threshold voltage that the level uses
 set fillers {}

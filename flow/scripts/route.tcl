@@ -7,9 +7,7 @@ if {![grt::have_routes]} {
 }
 set reports $::env(PSE_BUILD)/reports
 file mkdir $reports
-set bottom [lindex [split $signal_layers -] 0]
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top_layer \
-  -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # the kit's technology view holds no antenna rules; the check is run for the record
 check_antennas -verbose

@@ -9,9 +9,10 @@ set die_height [expr {4 * $tile_height + $condition_height + 5 * $channel}]
 set row_margin 0.27
 set channel_limit 12.0
 
-# rows stop one row short of the blocks; the units fill their channels densely, as the plan intends
+# rows stop one row short of the blocks; at a density of 0.75 the dispatcher packed the west of channel 1 solid, and
+# hold buffers landed 100 um from their paths
 set halo 0.27
-set place_density 0.75
+set place_density 0.55
 
 # buses and scan lines cross whole partitions on M7, so long wires get repeaters
 set max_wire_length 150
