@@ -178,11 +178,11 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/stamps/gds.hash $(FLOW_BUILD)/$
 	@start=$$$$(date +%s); QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_SCRIPTS)/gds.py \
 	  -rd tech=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) $(foreach macro,$(FLOW_MACROS_$(1)),$(FLOW_PLATFORM)/lef/$(macro).lef) $(filter %.lef,$(call flow_block_views,$(1)))" \
-	  -rd def_file=$(FLOW_BUILD)/$(1)/final.def -rd top=$(FLOW_DESIGN_$(1)) \
+	  -rd def_file=$(FLOW_BUILD)/$(1)/final.def -rd wires=$(FLOW_BUILD)/$(1)/final.wires -rd top=$(FLOW_DESIGN_$(1)) \
 	  -rd gds="$(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds) $(call flow_block_gds,$(1))" \
-	  -rd out=$$@.new -rd allow_empty='fake(ram|regfile).*' > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+	  -rd out=$(FLOW_BUILD)/$(1)/final.new.gds -rd allow_empty='fake(ram|regfile).*' > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/gds.log; false; }
-	@mv $$@.new $$@ && echo "gds $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/times.txt
+	@mv $(FLOW_BUILD)/$(1)/final.new.gds $$@ && echo "gds $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/times.txt
 
 # views of the routed level for the one above, one corner a session, from constraints without a driving cell
 $(FLOW_BUILD)/$(1)/stamps/views.hash: $(FLOW_BUILD)/$(1)/stamps/final.hash $(FLOW_SCRIPTS)/views.tcl FORCE

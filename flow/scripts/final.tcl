@@ -28,6 +28,26 @@ report_design_area
 save_stage 6_final
 write_db $::env(PSE_BUILD)/final.odb
 write_def $::env(PSE_BUILD)/final.def
+
+# KLayout joins a route's short end segments when it reads the DEF and drops a few nm of metal there (five M2 stubs
+# in the tile), so the GDS script also draws every wire segment of the database from this list.
+set boxes [open $::env(PSE_BUILD)/final.wires w]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      puts $boxes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
+  }
+}
+close $boxes
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

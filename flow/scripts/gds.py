@@ -1,5 +1,5 @@
 # Streams a routed level to GDS: the DEF's wiring with the standard cells' layouts and the hardened blocks' GDS.
-# klayout -zz -r gds.py -rd tech=LYT -rd lefs="..." -rd def_file=DEF -rd top=NAME -rd gds="..." -rd out=GDS
+# klayout -zz -r gds.py -rd tech=LYT -rd lefs="..." -rd def_file=DEF -rd wires=LIST -rd top=NAME -rd gds="..." -rd out=GDS
 #   -rd allow_empty=REGEX
 # The kit's memories ship no layout: their cells stay empty, which allow_empty names. Any other empty cell, or an
 # orphan, is an error.
@@ -22,6 +22,16 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds.split():
     layout.read(path)
+
+# every wire segment of the database, from the flow's list (DEF units, 1000 to the micron)
+layers = {f"M{n}": (number, 0) for n, number in ((1, 19), (2, 20), (3, 30), (4, 40), (5, 50), (6, 60), (7, 70), (8, 80), (9, 90))}
+top_cell = layout.cell(top)
+with open(wires) as listing:
+    for line in listing:
+        name, *corners = line.split()
+        layer = layout.layer(*layers[name])
+        x0, y0, x1, y1 = (int(value) / 1000.0 for value in corners)
+        top_cell.shapes(layer).insert(pya.DBox(x0, y0, x1, y1))
 
 result = pya.Layout()
 result.dbu = layout.dbu

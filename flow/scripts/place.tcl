@@ -22,12 +22,16 @@ foreach region [$block getRegions] {
 source $::env(PSE_ROOT)/flow/scripts/scan_stitch.tcl
 
 # electrical repair, then a first setup repair at the slow corner; hold waits for the clock tree
+# Functional constraints hold scan_en by case analysis, which hides its slew from repair: without a tree, its 4,775
+# loads in the tile saw a 210 ns slew at sign-off.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 if {[info exists max_wire_length]} {
   repair_design -max_wire_length $max_wire_length
 } else {
   repair_design
 }
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 global_connect
 

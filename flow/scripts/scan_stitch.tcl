@@ -71,6 +71,25 @@ proc port_net {name} {
   return $net
 }
 
+# A scan port gets a buffer of its own at its pin, as buffer_ports gave the other ports: the chain's first and last
+# flops would otherwise meet the port directly.
+proc port_buffer {port input_net} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+  set output [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -128,7 +147,7 @@ dict for {domain chains} $scan_chains {
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
     set index [lindex $chains $chain]
-    set net [port_net "scan_in\[$index\]"]
+    set net [port_buffer "scan_in\[$index\]" [port_net "scan_in\[$index\]"]]
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set net [output_net $inst]
@@ -138,6 +157,7 @@ dict for {domain chains} $scan_chains {
     set out [$block findBTerm "scan_out\[$index\]"]
     set old [$out getNet]
     $out disconnect
+    set net [port_buffer "scan_out\[$index\]" $net]
     $out connect $net
 
     # a tie net that still feeds other pins keeps the port's name, so a netlist written later would drive the port twice
