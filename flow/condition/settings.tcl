@@ -8,7 +8,10 @@ set utilization_tolerance 6
 
 # memories keep cells 5 um away
 set halo 5.0
-set place_density 0.60
+# At a density of 0.60 the detailed router still had 2,980 violations after three passes and 70 minutes, with global
+# routing free of overflow; a sparser placement and global routes kept off the lower layers leave it pin access.
+set place_density 0.52
+set extra_layer_adjustments {M2 0.45 M3 0.35}
 
 # routing stays below the top's M7
 set signal_layers M2-M6
