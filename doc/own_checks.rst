@@ -61,6 +61,10 @@ lengths), which gives four ``apb_pclk`` edges and 40 ``clk`` edges. A partition'
 The control outputs are sampled at every falling ``clk`` edge from 40 to 1,040 ns, which covers the 256-cycle row
 clear of the condition unit. A sample fails when any bit is X or Z. Data buses are not judged.
 
+At the top, ``ing_tready`` and ``egr_tvalid`` are also sampled at every falling ``clk`` edge from 1 to 39 ns, while
+``rst_n`` is low, and a sample fails unless it is 0. The dispatcher and egress leave their power-up state only at the
+third ``clk`` edge, when ``hub_rst_n_q`` reaches them, so this shows that the reset itself closes both ports.
+
 .. list-table:: Control outputs
    :header-rows: 1
    :widths: 15 85

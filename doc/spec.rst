@@ -201,7 +201,8 @@ the synchronized reset once (``core_rst_n_q``), which resets ``u_regs``. From ``
 stage drives each partition (``tile_rst_n_q``, ``condition_rst_n_q``) and the dispatcher and egress
 (``hub_rst_n_q``). The stations of tiles 0 and 3 take the reset of their tile. The partition ``rst_n`` ports are
 therefore synchronous. The credit counters at both ends of every bus leave reset together, so no credit is lost or
-duplicated.
+duplicated. ``ing_tready`` and ``egr_tvalid`` are gated with the synchronizer output, so both are low from the first
+``clk`` edge at which ``rst_n`` is low, before ``hub_rst_n_q`` reaches the dispatcher and egress.
 
 Let E be the first rising edge of ``clk`` at which ``rst_n`` is sampled high (``rst_n`` rose at least 100 ps before
 E). The first synchronizer stage takes the 1 at E, the second at E+1, ``core_rst_n_q`` at E+2 and the partition stage

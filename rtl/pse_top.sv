@@ -99,6 +99,7 @@ module pse_top
   logic count_framing;
   logic count_oversize;
   logic dispatcher_idle;
+  logic dispatcher_ready;
 
   // condition unit and egress
   logic [TILES-1:0] evt_valid;
@@ -112,6 +113,7 @@ module pse_top
   logic [2:0] cond_count;
   logic count_verdict;
   logic egress_empty;
+  logic egress_valid;
 
   // tile side of the stations
   logic [SEG_BUS_BITS-1:0] tile_seg_bus [TILES];
@@ -240,7 +242,7 @@ module pse_top
     .rst_n(hub_rst_n_q),
     .scan_en(scan_en),
     .ing_tvalid(ing_tvalid),
-    .ing_tready(ing_tready),
+    .ing_tready(dispatcher_ready),
     .ing_tdata(ing_tdata),
     .ing_tkeep(ing_tkeep),
     .ing_tlast(ing_tlast),
@@ -466,12 +468,17 @@ module pse_top
     .vrd_valid(vrd_valid),
     .vrd_data(vrd_data),
     .vrd_ready(vrd_ready),
-    .egr_tvalid(egr_tvalid),
+    .egr_tvalid(egress_valid),
     .egr_tready(egr_tready),
     .egr_tdata(egr_tdata),
     .count_verdict(count_verdict),
     .empty(egress_empty)
   );
+
+  // The dispatcher and egress see the reset only at the third clk edge after rst_n falls, so their
+  // power-up values could pass a transfer. The synchronizer output closes both ports from the first edge.
+  assign ing_tready = dispatcher_ready && core_rst_n_sync;
+  assign egr_tvalid = egress_valid && core_rst_n_sync;
 
   // own chains are stitched by the flow
   assign scan_out[TOP_OWN_SCAN_CHAINS-1:0] = '0;

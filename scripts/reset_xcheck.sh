@@ -42,5 +42,5 @@ fi
 timeout 1800 vvp -n "$work/sim.vvp" | tee "$work/sim.log"
 [ ${PIPESTATUS[0]} -eq 0 ] || fail "the simulation stopped or timed out"
 grep -q "^reset_xcheck: PASS" "$work/sim.log" \
-  || fail "$(grep -c 'unknown from' "$work/sim.log") control outputs unknown after reset"
+  || fail "$(grep -c 'unknown from\|in reset from' "$work/sim.log") control outputs unknown after reset or open in reset"
 echo "reset_xcheck $level: PASS"

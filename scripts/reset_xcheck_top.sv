@@ -74,6 +74,13 @@ module reset_xcheck_top;
   logic [63:0] last_value [OUTPUTS];
   int samples;
 
+  // handshake outputs during reset
+  localparam int HANDSHAKES = 2;
+  string handshake_names [HANDSHAKES] = '{"ing_tready", "egr_tvalid"};
+  real first_open [HANDSHAKES];
+  int open_samples [HANDSHAKES];
+  int reset_samples;
+
   task automatic sample(int index, logic [63:0] value);
     last_value[index] = value;
     if ($isunknown(value)) begin
@@ -82,6 +89,29 @@ module reset_xcheck_top;
       unknown_samples[index]++;
     end
   endtask
+
+  // Both handshake outputs must be 0 from the first clk edge while rst_n is low, so that no power-up
+  // value can pass a transfer before the reset stages reach the ports.
+  task automatic sample_reset(int index, logic value);
+    if (value !== 1'b0) begin
+      if (open_samples[index] == 0)
+        first_open[index] = $realtime;
+      open_samples[index]++;
+    end
+  endtask
+
+  initial begin
+    reset_samples = 0;
+    for (int index = 0; index < HANDSHAKES; index++)
+      open_samples[index] = 0;
+    @(posedge clk);
+    while ($realtime < RESET_NS - 1.0) begin
+      @(negedge clk);
+      sample_reset(0, ing_tready);
+      sample_reset(1, egr_tvalid);
+      reset_samples++;
+    end
+  end
 
   initial begin
     samples = 0;
@@ -103,6 +133,15 @@ module reset_xcheck_top;
 
   task automatic report();
     int failures = 0;
+    foreach (handshake_names[index]) begin
+      if (open_samples[index] != 0) begin
+        $display("reset_xcheck: %0s not 0 in reset from %0.1f ns, in %0d of %0d samples", handshake_names[index],
+                 first_open[index], open_samples[index], reset_samples);
+        failures++;
+      end else begin
+        $display("reset_xcheck: %0s 0 in all %0d samples in reset", handshake_names[index], reset_samples);
+      end
+    end
     foreach (names[index]) begin
       if (unknown_samples[index] != 0) begin
         $display("reset_xcheck: %0s unknown from %0.1f ns, in %0d of %0d samples", names[index],
@@ -114,10 +153,10 @@ module reset_xcheck_top;
       end
     end
     if (failures == 0)
-      $display("reset_xcheck: PASS, %0d control outputs defined from %0.0f to %0.0f ns", OUTPUTS, RESET_NS,
-               RESET_NS + WINDOW_NS);
+      $display("reset_xcheck: PASS, %0d handshake outputs 0 in reset, %0d control outputs defined from %0.0f to %0.0f ns",
+               HANDSHAKES, OUTPUTS, RESET_NS, RESET_NS + WINDOW_NS);
     else
-      $display("reset_xcheck: FAIL, %0d of %0d control outputs unknown after reset", failures, OUTPUTS);
+      $display("reset_xcheck: FAIL, %0d control outputs unknown after reset or open in reset", failures);
   endtask
 
 endmodule

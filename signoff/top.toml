@@ -15,12 +15,12 @@ sdc = ["flow/constraints/top_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/top_shift.sdc"]
 
-# scan ports in functional mode carry no data; they keep the ingress budget
+# scan ports in functional mode carry no data, and the chip keeps them to 100 ps
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
