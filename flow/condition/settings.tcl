@@ -1,7 +1,7 @@
 # outline at freeze: 23.328 um narrower than a tile (two 11.664 um pockets), from 52% utilization (the placed cells
-# and macros, 9,500 um2, over 18,100 um2 of core); high enough for the 84 um banks with their halos
-set die_width 196.992
-set die_height 95.04
+# and macros, 9,500 um2, over 18,330 um2 of core); high enough for the 84 um banks with their halos
+set die_width 186.624
+set die_height 101.52
 set core_margin 1.08
 set utilization_target 52
 set utilization_tolerance 6

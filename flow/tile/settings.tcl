@@ -1,8 +1,8 @@
-# outline at freeze: 220 um wide, 127 um high, from 54% utilization (the placed cells and macros, 14,620 um2, over
-# 27,330 um2 of core) and the top's 1:3 shape; widths are multiples of 0.432 um (sites of 0.054 and M5 tracks of
-# 0.048), heights of 2.16 um (the common step of rows, 0.27, and M4 tracks)
-set die_width 220.32
-set die_height 127.44
+# outline at freeze: 54% utilization (the placed cells and macros, 14,620 um2, over 27,380 um2 of core), at the width
+# where the chip's M7 bands still take a third of the tracks; widths are multiples of 0.432 um (sites of 0.054 and M5
+# tracks of 0.048), heights of 2.16 um (the common step of rows, 0.27, and M4 tracks)
+set die_width 209.952
+set die_height 133.92
 set core_margin 1.08
 set utilization_target 54
 set utilization_tolerance 6

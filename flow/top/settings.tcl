@@ -1,9 +1,9 @@
 # Outline: the partitions stacked from the north (tile 0, tile 1, condition unit, tile 2, tile 3) with a channel
-# below each, 220 um wide. Channels are 11.88 um (44 rows) so that every block edge falls on the row grid.
-set die_width 220.32
+# below each, 210 um wide. Channels are 11.88 um (44 rows) so that every block edge falls on the row grid.
+set die_width 209.952
 set channel 11.88
-set tile_height 127.44
-set condition_height 95.04
+set tile_height 133.92
+set condition_height 101.52
 set pocket 11.664
 set die_height [expr {4 * $tile_height + $condition_height + 5 * $channel}]
 set row_margin 0.27
@@ -30,15 +30,15 @@ for {set x 10.0} {$x + 10.0 <= $die_width} {set x [expr {$x + 30.0}]} {
   lappend reserved_bands [list $x [expr {$x + 10.0}]]
 }
 
-# The hub (channel 2, the condition unit and channel 1) spans 278.64 to 397.44 um. Ingress and the core clock enter
+# The hub (channel 2, the condition unit and channel 1) spans 291.6 to 416.88 um. Ingress and the core clock enter
 # on its west edge, egress leaves on its east edge, and APB and scan use the south edge beside the APB slave.
 set pin_plan {
-  {{ing_tvalid ing_tready ing_tlast ing_tuser*} left M4 279.5 295}
-  {{ing_tkeep*} left M4 295 306}
-  {{ing_tdata[0:127]} left M4 306 336}
-  {{clk rst_n} left M4 336.5 338.5}
-  {{ing_tdata[128:255]} left M4 339 369}
-  {{egr_tvalid egr_tready egr_tdata*} right M4 300 375}
+  {{ing_tvalid ing_tready ing_tlast ing_tuser*} left M4 297.5 313}
+  {{ing_tkeep*} left M4 313 324}
+  {{ing_tdata[0:127]} left M4 324 354}
+  {{clk rst_n} left M4 354.5 356.5}
+  {{ing_tdata[128:255]} left M4 357 387}
+  {{egr_tvalid egr_tready egr_tdata*} right M4 310 385}
   {{apb_*} bottom M5 20 100}
   {{scan_en scan_in* scan_out*} bottom M5 110 190}
 }
