@@ -25,6 +25,11 @@ unit.
    * - `Testbench <testbench.rst>`_
      - the top-level testbench and its reference model, its runs, the measured latency and throughput, and what it
        does not cover
+   * - `Bus plan <bus_plan.rst>`_
+     - each long bus with its stations, layer, repeaters and M7 tracks, the routed slack of every stage and the
+       bench latencies
+   * - `Flat timing <flat_timing.rst>`_
+     - timing of the whole engine through both levels with extracted parasitics, how it is run and its results
    * - `Own checks <own_checks.rst>`_
      - the project's scripts for what the sign-off command does not measure: reset X, SLVT share, utilization and
        channels, reserved M7 tracks, scan shift

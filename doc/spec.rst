@@ -1104,47 +1104,48 @@ Floorplan
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-The partition areas follow from their macros and the cell estimates at the required utilization, counting macros and
-cells together.
+The outline was derived at RTL freeze from the placed trial netlists, counting macros and cells together over the
+core: 54% utilization in the tiles and 52% in the condition unit. The cells came out larger than the plan's
+estimate (14,620 um2 of cells and macros in a placed tile against 13,740 um2 planned), so the partitions grew.
 
-.. list-table:: Partition areas
+.. list-table:: Partition areas at freeze
    :header-rows: 1
 
    * - Partition
      - Macro area (um2)
-     - Cell area, estimate (um2)
+     - Cells and macros, placed (um2)
+     - Core (um2)
      - Utilization
-     - Area (um2)
      - Size (um)
    * - tile
      - 4 x (1,556.1 + 351.1 + 702.2) = 10,437.8
-     - 3,300 (24,000 cells)
-     - 54%
-     - 25,440
-     - 200.0 x 127.2
+     - 14,620
+     - 207.792 x 131.76 = 27,379
+     - 53.4%
+     - 209.952 x 133.92
    * - condition unit
      - 4 x 1,404.5 + 234.1 = 5,852.0
-     - 2,600 (18,000 cells)
-     - 52%
-     - 16,254
-     - 176.0 x 92.4
+     - 9,500
+     - 184.464 x 99.36 = 18,328
+     - 51.8%
+     - 186.624 x 101.52
 
-The width is set by the condition unit. Every partition spans the die width less at most two 12-um channels, and the
-unit must be taller than its 84-um banks, which cannot be rotated. With pockets of 12 um on both sides of it the unit
-is 176 um wide and 92.4 um high, which leaves 4.2 um above and below the banks. A full 5-um halo there would need a
-unit 94 um high, so at most 172.9 um wide, and a die at most 196.9 um wide and about 671 um high. The die is kept at
-200 um, and the bank halo is cut to 4.2 um at the unit's north and south edges instead (see Macros and halos). The
-tiles span the whole 200-um width and are 127.2 um high. The floorplan rounds each height to whole 0.27-um rows.
+The cell rows stop 1.08 um inside each partition edge. Widths are multiples of 0.432 um (the 0.054-um site and the
+0.048-um M5 pitch) and heights multiples of 2.16 um (the 0.27-um row and the 0.048-um M4 pitch).
+
+The width is set by the reserved M7 tracks and the condition unit. The chip's bands (see Reserved M7 tracks) are
+10 um wide at a 30-um pitch from 10 um in, so a die up to 210 um wide holds seven of them and keeps a third of the
+tracks reserved, while a wider one holds still seven bands over more tracks. Every partition spans the die width less
+at most two 12-um channels, so the condition unit is 23.328 um narrower than a tile (two pockets of 11.664 um). It must
+also be taller than its 84-um banks with their 5-um halos, which 101.52 um allows.
 
 Outline
 ~~~~~~~
 
 M7 runs north-south, so the long buses run over the partitions on M7 and the partitions are stacked with the hub in
-the middle. The die is 200.0 um wide and 4 x 127.2 + 92.4 + 5 x 12 = 661.2 um high, an aspect of 1:3.3 and an area of
-132,240 um2. It is locked as a die-area limit at RTL freeze.
-
-The floorplan settings put these sizes on the row and track grid: a tile is 200.016 x 127.44 um, the condition unit
-176.688 x 92.88 um with pockets of 11.664 um, and every channel 11.88 um, which gives a die of 200.016 x 662.04 um.
+the middle. The die is 209.952 um wide and 4 x 133.92 + 101.52 + 5 x 11.88 = 696.6 um high, an aspect of 1:3.3 and
+an area of 146,253 um2. The outline is fixed from RTL freeze on. Every channel is 11.88 um (44 rows), so that every
+block edge falls on the row grid.
 
 .. list-table:: Stack from north
    :header-rows: 1
@@ -1153,34 +1154,34 @@ The floorplan settings put these sizes on the row and track grid: a tile is 200.
      - Height (um)
      - Contents
    * - ``u_tile0``
-     - 127.2
+     - 133.92
      - bus pins on its south edge
    * - channel 0
-     - 12
+     - 11.88
      - stations and reset stage for tile 0
    * - ``u_tile1``
-     - 127.2
+     - 133.92
      - bus pins on its south edge
    * - channel 1
-     - 12
+     - 11.88
      - dispatcher, segment bus source, fetch and reply ends, core reset synchronizer and stages
-   * - ``u_condition`` with 12-um pockets west and east
-     - 92.4
+   * - ``u_condition`` with 11.664-um pockets west and east
+     - 101.52
      - west pocket: ingress registers, ``clk`` and ``rst_n``; east pocket: egress output register
    * - channel 2
-     - 12
+     - 11.88
      - register block, table-load engine, egress queue
    * - ``u_tile2``, mirrored about x
-     - 127.2
+     - 133.92
      - bus pins on its north edge
    * - channel 3
-     - 12
+     - 11.88
      - stations and reset stage for tile 3
    * - ``u_tile3``, mirrored about x
-     - 127.2
+     - 133.92
      - bus pins on its north edge
    * - channel 4
-     - 12
+     - 11.88
      - APB slave, APB reset synchronizer, scan ports
 
 Every top-level area is a channel no wider than 12 um. The register block sits in channel 2 so that the table bus
@@ -1200,11 +1201,11 @@ Pins
      - Layers
    * - ingress, ``clk``, ``rst_n``
      - 337
-     - west, 279.5 to 369 um from the south edge, beside the hub
+     - west, 297.5 to 387 um from the south edge, beside the hub
      - M4
    * - egress
      - 66
-     - east, 300 to 375 um from the south edge
+     - east, 310 to 385 um from the south edge
      - M4
    * - APB
      - 91
@@ -1229,7 +1230,7 @@ R0 (pins west) or MY (pins east), and the pin edge faces the logic that uses it.
 that faces cells. The macros block M1 to M4 only, so partition routing passes over them on M5 and M6.
 
 A tile has two macro rows of 46.8 um, lanes 0 and 1 in the north row and lanes 2 and 3 in the south row, with a logic
-band of 33.6 um between them (23.6 um inside the halos). Each row reads, from west to east:
+band of 38.16 um between them (28.16 um inside the halos). Each row reads, from west to east:
 
 .. list-table:: Tile macro row
    :header-rows: 1
@@ -1253,7 +1254,7 @@ band of 33.6 um between them (23.6 um inside the halos). Each row reads, from we
      - 8.36
      - MY, pins east
    * - shared column (class map registers of both lanes)
-     - 25.34
+     - 35.28
      -
    * - class map, lane b
      - 8.36
@@ -1276,25 +1277,24 @@ class map is read one cycle ahead, so its registered byte and class cross the ba
 M6. The space for cells inside the halos is about 8,800 um2 per tile, so the 3,300 um2 of cells sit at about 38%
 locally.
 
-The condition unit places its four banks in one row, centred vertically 4.2 um from its north and south edges. From
-west to east: bank 0 (MY), a 30-um column, bank 1 (R0), a central column of 49.1 um, bank 2 (MY), a 30-um column,
+The condition unit places its four banks in one row, centred vertically 8.76 um from its north and south edges. From
+west to east: bank 0 (MY), a 30-um column, bank 1 (R0), a central column of 59.7 um, bank 2 (MY), a 30-um column,
 bank 3 (R0). The side columns hold the read-modify-write data path of their two banks and the central column holds
 the queues, the signature table, the pipeline control and the pending buffer, whose pins face that column's logic
-(5-um halo). The bank halo is cut to 4.2 um at the north and south edges, which is allowed because the partition
-edge carries no pins over the banks and no cell row lies beyond it. The space for cells is about 6,800 um2, so the
+(5-um halo). The space for cells is about 6,800 um2, so the
 2,600 um2 of cells sit at about 38% locally.
 
 Reserved M7 tracks and the top's buses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip's cross-die buses own M7 bands 10 um wide at a 30-um pitch, starting 10 um from the west edge, over the
-whole die height: x = 10 to 20, 40 to 50 and so on up to 190 to 200 um. The seven bands take 70 um of the 200-um
-width (1,092 of 3,125 tracks at the 0.064-um M7 pitch), which is more than the required third. No top shape may lie
-on them.
+whole die height: x = 10 to 20, 40 to 50 and so on up to 190 to 200 um. The seven bands take 70 um of the
+209.952-um width (1,094 of 3,280 tracks at the 0.064-um M7 pitch, 33.3%), which is the required third. No top shape
+may lie on them.
 
-That leaves a 10-um strip at the west edge (156 tracks) and six 20-um gaps (312 tracks each), 2,028 tracks in all.
-Each of these seven areas gives about 24 tracks to one VDD and one VSS M7 strap, which leaves about 1,860 tracks for
-signals.
+That leaves a 10-um strip at the west edge (156 tracks), six 20-um gaps (312 tracks each) and a 9.952-um strip at
+the east edge (155 tracks), 2,183 tracks in all. Each gap and the east strip give about 24 tracks to a pair of VDD and
+VSS M7 straps, which leaves about 2,000 tracks for signals.
 
 .. list-table:: M7 wires crossing each partition
    :header-rows: 1

@@ -1,0 +1,271 @@
+Ongara-PSE flat timing
+======================
+
+The sign-off command times each level of Ongara-PSE on its own, and at the top it sees each partition only through
+the partition's Liberty view, so its slack leaves out the paths inside the partitions and any mismatch between a
+partition's budget and the top. The flat timing of the project closes that gap. It links the routed netlists of all
+three levels into one design, annotates the extracted parasitics of every level, reads the top's constraints and
+times the whole engine, through both levels, in every mode and corner.
+
+
+Sessions
+--------
+
+``scripts/flat_timing.tcl`` runs in ``sta`` (OpenSTA), one session for each mode and corner, because a session with
+several corners gives the port budgets of the constraints a single clock arrival. Each session does the following.
+
+#. It reads the ASAP7 standard-cell Liberty of its corner (LVT and RVT, NLDM, the AO, INVBUF, OA, SIMPLE and SEQ
+   libraries, SS for ``slow`` and FF for ``fast``) and the typical-only Liberty of the five memories, which the
+   constraints derate by 10%.
+#. It reads the routed netlists of the tile, the condition unit and the top, and links ``pse_top``, which holds
+   ``pse_tile`` four times (``u_tile0`` to ``u_tile3``) and ``pse_condition`` once (``u_condition``).
+#. It sets ``clock_tree_built`` and reads the top's constraints of the mode (``flow/constraints/top_func.sdc`` or
+   ``top_shift.sdc``). They propagate both clocks and place the port budgets at the mean clock arrival of this flat
+   design, which counts the partitions' registers as well.
+#. It reads the top's SPEF, then the partition's SPEF once for each instance (``read_spef -path u_tile0`` and so
+   on). The top's SPEF comes first, because OpenSTA joins each partition's port nets to the top's net at that port.
+#. It checks the annotation, times the design and writes its results.
+
+.. list-table:: Inputs
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Input
+     - Default
+     - Variable
+   * - netlist of a level
+     - ``build/signoff/LEVEL/layout/final.v``
+     - ``PSE_FLAT_TILE_NETLIST``, ``PSE_FLAT_CONDITION_NETLIST``, ``PSE_FLAT_TOP_NETLIST``
+   * - parasitics of a level
+     - ``build/signoff/LEVEL/parasitics/CORNER.spef``
+     - ``PSE_FLAT_TILE_SPEF``, ``PSE_FLAT_CONDITION_SPEF``, ``PSE_FLAT_TOP_SPEF``; ``{corner}`` in the value stands
+       for the corner
+   * - folder of the sign-off runs
+     - ``build/signoff``
+     - ``PSE_FLAT_SIGNOFF_DIR``
+   * - constraints
+     - ``flow/constraints/top_MODE.sdc``
+     -
+   * - Liberty
+     - ``$FLOW_HOME/platforms/asap7/lib/NLDM``
+     - ``FLOW_HOME``
+
+The defaults are what ``signoff run signoff/LEVEL.toml --out build/signoff/LEVEL`` writes for each level, which is
+how ``make signoff`` runs it. The variables serve a stand-in run before those folders exist.
+
+
+Running it
+----------
+
+``make flat-timing`` runs all four sessions (``func`` and ``shift``, each at ``slow`` and ``fast``) through
+``scripts/flat_timing.sh`` with four threads, writes the merged result and the summary, and fails if any session
+fails. ``make signoff`` runs it after the sign-off of the three levels. One session alone is run as::
+
+    PSE_FLAT_MODE=func PSE_FLAT_CORNER=slow sta -no_splash -threads 4 -exit scripts/flat_timing.tcl
+
+For a stand-in run on a routed database that has no sign-off run yet, ``scripts/flat_timing.sh extract DB FOLDER``
+extracts its parasitics with OpenRCX and the kit's rule file into ``FOLDER/parasitics.spef``. ASAP7 has one rule
+set, so that one file serves both corners. The netlist is the flow's own ``build/LEVEL/final.v``.
+
+.. list-table:: Outputs in ``build/flat_timing/``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``results.csv``
+     - every figure of every session: mode, corner, group, item, check, slack, TNS, violating endpoints, start and
+       end point, and for a bus stage its repeaters
+   * - ``summary.txt``
+     - the tables of WNS, TNS and violating endpoints, worst slack by level and bus stage slack
+   * - ``MODE_CORNER/report.txt``
+     - the session's rows in readable form, with its inputs
+   * - ``MODE_CORNER/paths.txt``
+     - the three worst setup and hold paths of each path group in full
+   * - ``MODE_CORNER/annotation.txt``
+     - OpenSTA's report of unannotated and partly annotated drivers
+   * - ``MODE_CORNER/session.log``
+     - the session's log
+
+The groups of ``results.csv`` are these.
+
+.. list-table:: Result groups
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Group
+     - Figures
+   * - ``total``
+     - setup and hold WNS, TNS and the number of violating endpoints of the whole design
+   * - ``path``
+     - the ten worst setup and the ten worst hold paths, with start and end point
+   * - ``boundary``
+     - the worst setup and hold slack of the paths from the top into the partitions, from the partitions to the
+       top, from the tiles to the condition unit and back, inside the top, and inside each partition instance
+   * - ``stage``
+     - the worst setup and hold slack of each stage of the long buses, and the top's buffers and inverters on the
+       worst path to each of the stage's endpoints (cells counted once, and the most on one path)
+
+A start or end point of a boundary row is a register, a memory or a clock gate of that level, or for the top also a
+port. The bus stages are listed in one dictionary in the script, by the register names of the RTL (``pse_top``,
+``pse_station``, ``pse_dispatcher``, ``pse_regs``, ``pse_egress``) and the partition ports that the bus enters or
+leaves. Every pattern must match before any stage is timed. The bus plan document gives the stages with their
+placement.
+
+
+Failures
+--------
+
+A session that cannot finish fails with exit status 2 and a line ``flat timing MODE_CORNER: ERROR: ...``. A session
+that finishes prints ``PASS`` or ``FAIL``, and fails with exit status 1 when any setup or hold endpoint violates.
+
+.. list-table:: What stops a session
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Condition
+     - Reason
+   * - a missing netlist, SPEF, constraints or Liberty file
+     - checked before anything is read
+   * - any warning or error while a Liberty file, a netlist or the link is read
+     - the link is made without black boxes, so an unknown cell or module stops it; the kit's known warning on
+       timing groups of output ports (STA-1212) is silenced, as in the flow
+   * - any warning or error while the constraints are read
+     - an object that matches nothing would leave paths untimed
+   * - a clock that is not propagated after the constraints
+     - the constraints must see the built clock trees
+   * - any warning or error while a SPEF is read
+     - a name that is not found leaves a net without parasitics
+   * - a driver left unannotated, or a load that its parasitic network does not reach
+     - see below
+   * - a bus stage whose pattern matches nothing, or which has no path in ``func``
+     - a stale register name would drop the stage
+   * - a session that ends without a verdict line
+     - the wrapper counts it as failed
+
+OpenSTA's annotation report lists every driver pin without parasitics and every driver whose parasitic network does
+not reach all of its loads. Two kinds are left out, and counted in the log. A driver without any load (for example
+the output of a clock-tree dummy load cell) has nothing to annotate. A tie cell whose net leaves a partition through
+several ports is joined to the top at its first port only, because OpenSTA attaches a partition's net to the top net
+of one port. Such a net carries a constant and no timing. Any other unannotated driver, in any level, stops the run.
+
+
+Results
+-------
+
+The final table will come from the sign-off outputs of the three levels, which do not exist yet. No figure below is
+a sign-off result.
+
+Failure on a bad input
+~~~~~~~~~~~~~~~~~~~~~~
+
+The script was run once with every input present except one partition SPEF, which named a file that had not been
+extracted. Every session stopped before reading anything, and the wrapper failed::
+
+    flat timing func_slow: ERROR: missing input build/flat_timing/standin/condition/parasitics.spef
+    ...
+    func slow: did not complete
+    ...
+    flat timing: FAIL
+
+It exits with status 1 (each session with status 2). Two further bad inputs were given to single sessions on the
+stand-in inputs below, and both stopped with status 2. With the condition unit's SPEF given as the tile's, the
+reading at ``u_tile0`` stopped on the first of 138,651 SPEF warnings (``Warning 1648: ... instance ... not found``).
+With the condition unit's netlist given as the tile's, the link stopped on ``Warning 199: ... module pse_tile not
+found for instance u_tile0``. A run with none of the sign-off folders present (``make flat-timing`` before any
+sign-off run) stops at the first missing netlist, ``build/signoff/tile/layout/final.v``.
+
+Stand-in run
+~~~~~~~~~~~~
+
+One stand-in run of all four sessions shows that the script runs end to end on routed and placed inputs. Its
+inputs were these, all from the flow on the working tree after commit 4dd2fe0.
+
+.. list-table:: Stand-in inputs
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Level
+     - Netlist
+     - Parasitics
+   * - tile
+     - ``build/tile/final.v``, routed
+     - extracted from ``build/tile/final.odb`` with ``scripts/flat_timing.sh extract``
+   * - condition unit
+     - written from ``build/condition/stages/4_1_cts.odb`` (clock tree built, not routed)
+     - ``estimate_parasitics -placement`` on the same database
+   * - top
+     - written from ``build/top/stages/3_detail.odb`` (placed, no clock tree, the earlier 200.016-um floorplan)
+     - ``estimate_parasitics -placement`` on the same database
+
+Every session read its inputs cleanly and annotated every loaded driver (2,420 drivers without a load and one tie
+cell left out). The run took 13.6 minutes with four threads.
+
+.. list-table:: Stand-in result (ps), not a design result
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Violating
+     - Hold WNS
+     - Hold TNS
+     - Violating
+   * - func
+     - slow
+     - -3,642.0
+     - -17,764,074
+     - 21,793
+     - -4,138.7
+     - -27,717,257
+     - 25,737
+   * - func
+     - fast
+     - -2,577.0
+     - -5,564,764
+     - 13,143
+     - -3,515.3
+     - -20,065,049
+     - 26,747
+   * - shift
+     - slow
+     - -207.4
+     - -6,361
+     - 35
+     - -4,138.7
+     - -6,193,447
+     - 4,950
+   * - shift
+     - fast
+     - 441.5
+     - 0
+     - 0
+     - -3,515.3
+     - -5,091,009
+     - 5,282
+
+These figures describe the stand-in top's clock, not the design. The top had no clock tree, so its ``clk`` port
+drove 1.3 to 1.6 pF, with 5.5 to 6.7 ns of slew, to every top flop and every partition's clock pin. The port's own
+delay was 1.96 ns early and 2.64 ns late, and a hold path between two registers of tile 1 missed by 832 ps::
+
+    1335.3 5495.9 1964.8 1964.8 ^ clk (in)
+    ...
+    1624.2 6682.9 2643.1 2643.1 ^ clk (in)
+    ...
+                     -832.0   slack (VIOLATED)
+
+OpenSTA gives no reconvergence credit at the port itself, so the 5% derates on that port delay count in full. With a
+built tree the port drives one buffer and this term is small. The run stands only as a test of the script.
+
+
+Limitations
+-----------
+
+* The mean clock arrival that places the port budgets counts every register of the flat design, the memories'
+  clock pins included. The sign-off run of a level counts only that level's registers, so the budgets of the two
+  differ slightly.
+* ASAP7 has one extraction rule set, so both corners use the same parasitics.
+* The memories have a typical view only, so every figure on a path through a memory is an estimate.
+* Repeaters are counted from the top's routed netlist along the worst path to each endpoint of a stage, so a
+  repeater that lies only on a better path to the same endpoint is not counted.
