@@ -170,7 +170,7 @@ $(FLOW_BUILD)/$(1)/$(1)_routed.png: $(FLOW_BUILD)/$(1)/stamps/routed_image.hash 
 
 # GDS: the routed level's wiring with the cells' layouts and the hardened blocks' GDS
 $(FLOW_BUILD)/$(1)/stamps/gds.hash: $(FLOW_BUILD)/$(1)/stamps/final.hash $(FLOW_SCRIPTS)/gds.py $(call flow_block_gds,$(1)) FORCE
-	@{ cat $$<; cat $(FLOW_SCRIPTS)/gds.py; cat $(call flow_block_gds,$(1)) | sha256sum; } | sha256sum > $$@.new
+	@{ cat $$<; cat $(FLOW_SCRIPTS)/gds.py; cat /dev/null $(call flow_block_gds,$(1)) | sha256sum; } | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/stamps/gds.hash $(FLOW_BUILD)/$(1)/stages/6_final.odb

@@ -8,8 +8,13 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 foreach {layer adjustment} $extra_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# a level may cut the overflow passes short (50 by default) and leave the rest to the detailed router
+if {![info exists congestion_iterations]} {
+  set congestion_iterations 50
+}
 pin_access
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -congestion_iterations $congestion_iterations \
+  -verbose
 
 estimate_parasitics -global_routing
 report_stage_timing "global route, before repair" 1

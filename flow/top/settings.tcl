@@ -17,6 +17,13 @@ set place_density 0.55
 # buses and scan lines cross whole partitions on M7, so long wires get repeaters
 set max_wire_length 150
 
+# The first trial's global route overflowed M3 by 258,000 (channel 1 and the block edges) and took a minute a pass,
+# so the top runs ten passes and leaves the rest to the detailed router, itself cut at 12 passes. M7 carries every
+# wire that crosses a block, so its tracks are not derated.
+set congestion_iterations 10
+set route_iterations 12
+set extra_layer_adjustments {M7 0.0}
+
 # signals up to M7, supplies on M8 and M9
 set signal_layers M2-M7
 set clock_layers M4-M7
