@@ -12,6 +12,16 @@ foreach {layer adjustment} $extra_layer_adjustments {
 if {![info exists congestion_iterations]} {
   set congestion_iterations 50
 }
+
+# A level may also take the clock nets' non-default rules off. Where congestion stays, global_route drops them one
+# net at a time and reruns its overflow passes after each, which at the top took longer than the passes themselves.
+if {[info exists clock_rules_off] && $clock_rules_off} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -congestion_iterations $congestion_iterations \
   -verbose

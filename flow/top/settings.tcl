@@ -23,6 +23,7 @@ set max_wire_length 150
 set congestion_iterations 10
 set route_iterations 12
 set extra_layer_adjustments {M7 0.0}
+set clock_rules_off 1
 
 # signals up to M7, supplies on M8 and M9
 set signal_layers M2-M7
