@@ -1,0 +1,50 @@
+pass-1: first full pass to GDS at every level
+=============================================
+
+Each level was taken from its synthesized netlist through scan insertion, placement, clock tree, repair at the slow
+and fast corners, global and detailed routing, fill and GDS by ``make layout-<level>`` (7 threads), and then through
+``signoff run signoff/<level>.toml --out build/signoff/<level> --record``, which covers both modes in one run. The
+outline is the one frozen at RTL freeze (209.952 um wide, tiles 133.92 um and the condition unit 101.52 um high).
+
+Tile
+----
+
+The tile was built with the scripts of commit 3744717; later commits change the scripts only where the tile does not
+reach them (the top's global-route settings), which was checked stage by stage on the logs. Sign-off ran on it at
+commit c03f97a.
+
+.. list-table:: Tile, routed
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, func, SS / TT / FF
+     - +6.1 / +190.5 / +261.6 ps, TNS 0
+   * - Hold WNS, func, SS / TT / FF
+     - +9.1 / +5.0 / -1.2 ps (2 endpoints, TNS -1.9 ps)
+   * - Setup WNS, shift, SS / TT / FF
+     - +5,304.8 / +5,440.5 / +5,513.6 ps
+   * - Hold WNS, shift, SS / TT / FF
+     - +9.1 / +5.0 / -1.2 ps
+   * - Clock latency, skew (SS)
+     - 318 ps, 70.5 ps; port skew 33.8 ps (limit 50)
+   * - Global-route overflow
+     - 0
+   * - Router violations, DRC violations (judged rules)
+     - 0, 0
+   * - LVS (trace of the GDS against the database)
+     - clean: no opens in 33,037 nets, no shorts, every port labelled
+   * - Utilization (cells, taps and macros over the core)
+     - 54.8%
+   * - Cell area, placed cells
+     - 4,469 um2, 31,827
+   * - Wire length
+     - 284,394 um
+   * - Power at TT on the workload run, IR drop
+     - 49.8 mW (39.3 mW of it in the memories), 0.42% (2.95 mV on VSS)
+
+Sign-off verdict: SIGNOFF FAIL, only because the pending list still held rows for checks that now pass, and three
+checks open: ``slack`` (hold at FF), ``clocks`` (2 clock pins at 89.9 ps slew at TT, limit 60) and ``electrical``
+(73 output-port buffers at up to 0.386 ns slew at SS, limit 0.32). Gate-level simulation of the synthesized and the
+routed netlist passes every test with zero, random and all-ones power-up values after the top's reset fix (fd355a7);
+before it, every test failed at cycle 1 on a verdict of random data.
