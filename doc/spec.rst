@@ -1144,7 +1144,8 @@ Outline
 
 M7 runs north-south, so the long buses run over the partitions on M7 and the partitions are stacked with the hub in
 the middle. The die is 209.952 um wide and 4 x 133.92 + 101.52 + 5 x 11.88 = 696.6 um high, an aspect of 1:3.3 and
-an area of 146,253 um2. The outline is fixed from RTL freeze on. Every channel is 11.88 um (44 rows), so that every
+an area of 146,253 um2. RTL is frozen at commit fd355a7, and the outline with it: from there on it is fixed for
+closure, and an RTL change is a fix of a fault that a run has shown. Every channel is 11.88 um (44 rows), so that every
 block edge falls on the row grid.
 
 .. list-table:: Stack from north

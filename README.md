@@ -6,35 +6,36 @@ and response signature matches per flow before it sends verdicts on a 64-bit AXI
 1.0 GHz as one top level (`pse_top`) with four hardened matcher tiles (`pse_tile`), one hardened condition unit
 (`pse_condition`) and 53 SRAMs.
 
-![tile after detailed placement](doc/images/tile_placed.png)
+![routed tile](doc/images/tile_routed.png)
 
-The design is not signed off. The full-size trial netlist of every level is placed on its floorplan (pictures of
-the condition unit and the top are in `doc/images/`). Clock trees, routing, GDS, IR drop, DRC and LVS, flat timing
-through both levels and the sign-off run of each level are the next stage, and RTL freeze has not been declared. The
-checks that need a routed layout stand in `signoff/pending` with their reasons.
+The design is not signed off. RTL is frozen at commit fd355a7: from there on, RTL changes are fixes of faults that a
+run has shown, each with the report line that calls for it. The outline is frozen with it: a die of 209.952 x 696.6 um
+(146,253 um2, aspect 1:3.3), tiles of 209.952 x 133.92 um and a condition unit of 186.624 x 101.52 um, from 54% and
+52% utilization, 11.88-um channels and the chip's M7 bands (a third of the tracks). Every level has been taken through
+the whole flow to GDS and through the sign-off command in the first full pass (`runs/pass-1.rst`); what is still
+open at each level stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures come from the bench under the sign-off tool and from the trial placement runs in `runs/`, each with
-the commit that made it. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and the
-SRAMs' 10% typical-view derate, after detailed placement with ideal clocks. Power and figures that rest on the
-abstract SRAM models are estimates.
+The figures come from the bench under the sign-off tool, from the sign-off runs of pass-1 and from the project's own
+scripts, each with the run or commit that made it. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps
+setup and 10 ps hold uncertainty and the SRAMs' 10% typical-view derate, on the routed database with extracted
+parasitics. Power and figures that rest on the abstract SRAM models are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1,000 ps at SS | placed WNS: tile -12 ps, condition unit -7 ps, top -41 ps | trial-2 (6b5dc99), trial-3 (8cfbf88), trial-4 (53c67f2) |
+| Core clock, tile | 1,000 ps at SS | setup +6.1 ps, hold -1.2 ps at FF (2 endpoints) | pass-1 tile |
 | Header to first lookup, no competing traffic | at most 14 cycles | 9 (worst lane, tiles 0 and 3) | bench `+test=latency`, 3f6b7af |
 | Accept to verdict, request already matched | at most 13 cycles | 9 (worst lane) | bench `+test=latency`, 3f6b7af |
 | Throughput on the stated workload | at least 15.2 bytes per cycle (95% of 16 lanes) | 15.717 bytes per cycle (16 lanes) | bench `+test=workload`, 3f6b7af |
 | Cells | about 126,000 | 149,700 after synthesis (137,800 without buffers) | trial-1 (466792d) |
 | SLVT share | at most 28% | 0% at every level | `scripts/check_slvt.tcl`, 197c2e2 |
-| Utilization at freeze | 54% tiles, 52% condition unit | 59% and 60% (not frozen) | trial-1 |
-| Top channels | at most 12 um | widest 11.88 um | `scripts/check_utilization.tcl`, 197c2e2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20, condition unit 28 of 30 and 16 of 20, tile 26 of 30 and 15 of 20 | sign-off `mutants`, 3f6b7af |
-| Coverage | 90% lines and branches | passed at every level | sign-off `coverage`, 3f6b7af |
-| Static IR drop | 3% (2.0% top, 1.0% per partition) | not run | |
-| Reserved M7 tracks | no shape | not run (no routed top) | `scripts/check_reserved_m7.tcl` |
-| DRC, LVS, routing, hold | clean | not run | |
+| Utilization at freeze | 54% tiles, 52% condition unit | tile 54.8% routed | pass-1 tile |
+| Top channels | at most 12 um | 11.88 um | floorplan settings, 3744717 |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 26 of 30 and 15 of 20 | sign-off `mutants`, pass-1 tile |
+| Coverage | 90% lines and branches | tile 100% and 99.3% | sign-off `coverage`, pass-1 tile |
+| Static IR drop | 3% (2.0% top, 1.0% per partition) | tile 0.42% | pass-1 tile |
+| DRC, LVS, routing | clean | tile clean | pass-1 tile |
 
 ## Use
 
@@ -45,9 +46,12 @@ tile to its floorplan and scan targets, and runs the sign-off tool's early check
 | target | what it does |
 |---|---|
 | `make ci` | the checks above, about 25 minutes |
-| `make place-tile`, `make place-condition`, `make place-top` | synthesis, floorplan, grid, scan, placement of one level |
+| `make place-<level>` | synthesis, floorplan, grid, scan and placement of one level (tile, condition or top) |
+| `make layout-<level>` | the level through clock tree, repair, routing, fill and GDS, with its views for the top and its picture |
+| `make signoff` | every level from committed files to GDS, the sign-off command at every level, flat timing and the own checks; outside CI, several hours |
+| `make flat-timing` | timing of the flattened engine through both levels, from the sign-off runs' netlists and parasitics |
 | `make check-reset-<level>`, `make scan-sim-<level>`, `make check-slvt-<level>`, `make check-utilization`, `make check-reserved-m7` | the project's own checks of what the sign-off tool does not measure (`doc/own_checks.rst`) |
-| `make doc-images` | the placement pictures in `doc/images/` |
+| `make doc-images` | the placement and routing pictures in `doc/images/` |
 | `make model` | the protocol models (Murphi, needs the `rumur` package), outside CI |
 | `python3 model/cycle/pse_cycle_model.py` | the cycle model of bus, lanes and ordering rules |
 
@@ -62,7 +66,7 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilato
 | `macros/` | simulation models of the five kit memories |
 | `tb/` | the top-level testbench and its reference model |
 | `model/` | the cycle model and the protocol models |
-| `flow/` | constraints by level and mode, synthesis settings and the Tcl stages from floorplan to placement |
+| `flow/` | constraints by level and mode, synthesis settings and the Tcl stages from floorplan to GDS and views |
 | `signoff/` | sign-off configuration per level, the locked limits and the pending list |
 | `doc/` | specification, interface, plan review, models, testbench and flow documents |
 | `runs/` | the table of runs and a record of each run that decided something |
