@@ -15,7 +15,7 @@ every stage. Figures that have not been measured yet are marked so.
 Floorplan
 ---------
 
-The floorplan settings of the top place the die at 220.32 um wide and 664.2 um high. The partitions are stacked from
+The floorplan settings of the top place the die at 209.952 um wide and 696.6 um high. The partitions are stacked from
 the north with a channel of 11.88 um below each. Tiles span the whole width, and the condition unit leaves a pocket of
 11.664 um on each side. Heights from the south edge are those of the settings.
 
@@ -27,41 +27,41 @@ the north with a channel of 11.88 um below each. Tiles span the whole width, and
      - From south (um)
      - Bus ends and registers placed there
    * - ``u_tile0``
-     - 220.32 x 127.44
-     - 536.76 to 664.2
+     - 209.952 x 133.92
+     - 562.68 to 696.6
      - bus pins on its south edge
    * - channel 0
      - 11.88
-     - 524.88 to 536.76
+     - 550.8 to 562.68
      - stations of tile 0 (``g_hop[0]``), reset stage of tile 0
    * - ``u_tile1``
-     - 220.32 x 127.44
-     - 397.44 to 524.88
+     - 209.952 x 133.92
+     - 416.88 to 550.8
      - bus pins on its south edge
    * - channel 1
      - 11.88
-     - 385.56 to 397.44
+     - 405.0 to 416.88
      - dispatcher slot table (fetch source, reply and done end), core reset register, reset stages of tile 1, the
        condition unit and the hub
    * - ``u_condition``, west and east pockets
-     - 196.992 x 95.04, pockets 11.664
-     - 290.52 to 385.56
+     - 186.624 x 101.52, pockets 11.664
+     - 303.48 to 405.0
      - west pocket: ingress registers and segment bus source; east pocket: egress
    * - channel 2
      - 11.88
-     - 278.64 to 290.52
+     - 291.6 to 303.48
      - register block (table bus source, read-back end), lane scheduler (word credit end), reset stage of tile 2
    * - ``u_tile2``, mirrored about x
-     - 220.32 x 127.44
-     - 151.2 to 278.64
+     - 209.952 x 133.92
+     - 157.68 to 291.6
      - bus pins on its north edge
    * - channel 3
      - 11.88
-     - 139.32 to 151.2
+     - 145.8 to 157.68
      - stations of tile 3 (``g_hop[3]``), reset stage of tile 3
    * - ``u_tile3``, mirrored about x
-     - 220.32 x 127.44
-     - 11.88 to 139.32
+     - 209.952 x 133.92
+     - 11.88 to 145.8
      - bus pins on its north edge
    * - channel 4
      - 11.88
@@ -85,19 +85,16 @@ two VDD and VSS pairs in every gap and in the east strip and one pair in the wes
    * - Tracks
      - Count
    * - across the die
-     - 3,443
+     - 3,280
    * - inside the seven bands
-     - 1,096 (31.8%)
+     - 1,094 (33.3%)
    * - beside the 30 straps, about
      - 300
    * - left for signals, about
-     - 2,040
+     - 1,880
 
-Note that at a die width of 220.32 um the seven bands hold 31.8% of the tracks, which is less than the third that
-the requirements reserve (1,148 tracks). The band pattern is the chip's, and the next band would start at 220 um,
-just inside the east edge. The shortfall is listed here until the chip's plan settles it. On the earlier 200.016-um
-floorplan the same bands held 1,096 of 3,125 tracks (35.1%) and 1,746 tracks were free of bands and straps, counted
-on that floorplan's power-grid database.
+The die width was set at freeze so that the chip's seven bands hold a third of the tracks: at 220.32 um they held
+only 31.8%, and the next band would have started at 220 um.
 
 The partitions put their bus pins on M5, and each group of pins lies under one gap, so the top's M7 wires drop
 straight onto them. The gaps below are those of the pin plans in the partition settings (tile x is the top's x; the
