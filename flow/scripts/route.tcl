@@ -7,6 +7,11 @@ if {![grt::have_routes]} {
 }
 set reports $::env(PSE_BUILD)/reports
 file mkdir $reports
+
+# a level's own routing settings, if it has any
+if {[file exists $level_dir/route.tcl]} {
+  source $level_dir/route.tcl
+}
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # the kit's technology view holds no antenna rules; the check is run for the record
