@@ -48,3 +48,34 @@ checks open: ``slack`` (hold at FF), ``clocks`` (2 clock pins at 89.9 ps slew at
 (73 output-port buffers at up to 0.386 ns slew at SS, limit 0.32). Gate-level simulation of the synthesized and the
 routed netlist passes every test with zero, random and all-ones power-up values after the top's reset fix (fd355a7);
 before it, every test failed at cycle 1 on a verdict of random data.
+
+Top
+---
+
+The top ran from commit ba787a0 on (the scripts of c03f97a and cd043ef change only its global and detailed route
+settings), with the tiles' routed views and the condition unit's views written from its global-route database, since
+the unit's detailed route was still running. Its flow and sign-off with the unit's routed views are for the next
+pass.
+
+.. list-table:: Top, stages reached
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Clock tree
+     - the top's own registers at a mean of 720 to 780 ps (SS); 56 delay buffers bring the clock gates' registers and
+       the blocks' registers (pin arrival plus the view's mean internal latency) to that mean
+   * - Repair after the tree (both corners)
+     - setup -31.7 ps (TNS -1,408 ps), hold -31.1 ps (TNS -259 ps); 136,005 um2 with the blocks, 93% of the core
+   * - Global route
+     - 259,957 overflow after ten passes, 218,745 of it on M3 (over the blocks' edges and in channel 1), M7 used to 10.8%;
+       before repair, setup -462.4 ps and hold -274.0 ps with global-route parasitics
+   * - Scan
+     - all 32 chains (92 to 984 flops) shift without a mismatch through the placed top and the routed tile
+       (``make scan-sim-top``)
+
+The global route's overflow is the top's main open problem. Every wire that crosses a block must climb to M7 in a
+channel, and channel 1 holds the dispatcher's slot table (6,512 cells, 1,285 um2 of its 2,380 um2 of rows). The
+trial at placement density 0.75 packed the channel's west half solid; at 0.55 the cells spread, but the
+overflow stayed. The top's run was stopped during hold repair at global route, to leave the machine to the condition
+unit's sign-off, so the top did not reach detailed routing, GDS or sign-off in this pass.

@@ -2,9 +2,10 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the SRAMs'
-10% typical-view derate and 30 ps setup uncertainty, with ideal clocks before the clock tree. Hold, overflow and DRC
-need a clock tree and routing, which no run has reached yet. Area is the standard-cell area that OpenROAD reports after
-detailed placement, with its utilization of the core (macros and cells over the core area).
+10% typical-view derate and 30 ps setup uncertainty, with ideal clocks before the clock tree; hold is the worst over
+the slow and fast corners. The trial runs stop at detailed placement, where area is the standard-cell area that
+OpenROAD reports, with its utilization of the core (macros and cells over the core area). The pass-1 rows give the
+sign-off run's figures where it ran, and the flow's own report of the last stage reached otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -80,4 +81,35 @@ detailed placement, with its utilization of the core (macros and cells over the 
      - not run
      - see the trial-1 record
 
-Records: trial-1.rst (first placement of every level).
+   * - pass-1
+     - 3744717
+     - tile
+     - sign-off (routed, GDS)
+     - +6.1
+     - 0
+     - -1.2 ps at FF, 2 endpoints
+     - 0
+     - 0 (router and deck)
+     - 4,469, 54.8%
+   * - pass-1
+     - cd043ef
+     - condition
+     - see the pass-1 record
+     - -22.0 (global route)
+     - see the pass-1 record
+     - +10.0 (global route)
+     - see the pass-1 record
+     - see the pass-1 record
+     - 9,889 at global route, 54.0%
+   * - pass-1
+     - cd043ef
+     - top
+     - global route, repair
+     - -31.7 (clock tree), -462.4 (global route, before repair)
+     - -1,408 (clock tree)
+     - -31.1 (clock tree)
+     - 259,957
+     - not run
+     - 136,005 with the blocks, 93%
+
+Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off).
