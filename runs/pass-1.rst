@@ -49,6 +49,21 @@ checks open: ``slack`` (hold at FF), ``clocks`` (2 clock pins at 89.9 ps slew at
 routed netlist passes every test with zero, random and all-ones power-up values after the top's reset fix (fd355a7);
 before it, every test failed at cycle 1 on a verdict of random data.
 
+Condition unit
+--------------
+
+The unit was built from commit a98749f's settings on the frozen outline (3744717): placement density 0.52 and global
+routes kept off M2 and M3 (adjustments 0.45 and 0.35). After the tree and repair at both corners, setup was -1.9 ps
+and hold +9.9 ps; after global routing and its repair, setup -22.0 ps and hold +10.0 ps; utilization at global
+route 54.0% (``scripts/check_utilization.tcl``).
+
+Its detailed route did not converge in the time of this pass. The first run went 9,637, 2,310, 1,930, 1,017 and 818
+violations after passes 0 to 4, with 15 to 40 minutes a pass and most threads idle on a few regions, and was stopped
+at pass 5. The rerun with the route capped at pass 2 (cd043ef) had reached the same 2,310 after pass 1 when this
+pass was closed, so the unit has no routed database, GDS or sign-off run of this pass. The regions that hold the
+router back have not been located yet; the banks' pin edges, which face 30-um logic columns with about 270 pins a
+bank, are the first suspects.
+
 Top
 ---
 

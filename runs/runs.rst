@@ -94,7 +94,7 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
    * - pass-1
      - cd043ef
      - condition
-     - see the pass-1 record
+     - detailed route, not converged
      - -22.0 (global route)
      - see the pass-1 record
      - +10.0 (global route)

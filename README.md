@@ -11,9 +11,11 @@ and response signature matches per flow before it sends verdicts on a 64-bit AXI
 The design is not signed off. RTL is frozen at commit fd355a7: from there on, RTL changes are fixes of faults that a
 run has shown, each with the report line that calls for it. The outline is frozen with it: a die of 209.952 x 696.6 um
 (146,253 um2, aspect 1:3.3), tiles of 209.952 x 133.92 um and a condition unit of 186.624 x 101.52 um, from 54% and
-52% utilization, 11.88-um channels and the chip's M7 bands (a third of the tracks). Every level has been taken through
-the whole flow to GDS and through the sign-off command in the first full pass (`runs/pass-1.rst`); what is still
-open at each level stands in `signoff/pending` with its figure.
+52% utilization, 11.88-um channels and the chip's M7 bands (a third of the tracks). RTL freeze is declared in the
+specification too (Floorplan, Outline). In the first full pass (`runs/pass-1.rst`) the tile went through the whole
+flow to GDS and through the sign-off command, with three small misses open. The condition unit's detailed route did
+not converge in the time of the pass, and the top stopped at global route with a large overflow on M3 along the
+block edges and in channel 1. What is open at each level stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
