@@ -360,7 +360,7 @@ specification leaves free, a performance figure that no run bounds, or logic tha
      - 30 (second header beat taken as always present)
      - A lane always receives a segment's beats back to back, so its second beat is always the header beat.
    * - top
-     - control 90 (a lane's start of context 0 never taken, drawn at the top from commit fd355a7 on)
+     - control 90 (a lane's context-start condition stuck at 0, drawn at the top from commit fd355a7 on)
      - The same mutation as the tile's control 90, now drawn through the top's bench. Not analysed in full; the top's
        control draw is caught at 18 of 20, above the bar.
    * - top
