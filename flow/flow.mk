@@ -65,7 +65,7 @@ flow_inputs_synth = $(FLOW_RTL_$(1)) $(wildcard $(PSE_ROOT)/flow/$(1)/config.mk 
   $(PSE_ROOT)/flow/synth.mk $(FLOW_SDC_$(1))
 flow_inputs_floorplan = $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(PSE_ROOT)/flow/$(1)/floorplan.tcl \
   $(PSE_ROOT)/flow/$(1)/settings.tcl \
-  $(FLOW_SDC_$(1)) $(FLOW_SDC_COMMON) $(call flow_block_views,$(1))
+  $(FLOW_SDC_$(1)) $(FLOW_SDC_COMMON) $(call flow_block_views,$(1)) $(if $(FLOW_BLOCKS_$(1)),$(FLOW_SCRIPTS)/block_lef.tcl)
 flow_inputs_macros = $(FLOW_SCRIPTS)/macros.tcl $(PSE_ROOT)/flow/$(1)/macros.tcl
 flow_inputs_pins = $(FLOW_SCRIPTS)/pins.tcl
 flow_inputs_taps = $(FLOW_SCRIPTS)/taps.tcl
@@ -88,11 +88,15 @@ flow_block_views_of = $(FLOW_BUILD)/$(1)/views/$(FLOW_DESIGN_$(1)).lef \
 flow_block_views = $(foreach block,$(FLOW_BLOCKS_$(1)),$(call flow_block_views_of,$(block)))
 flow_block_gds = $(foreach block,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(block)/final.gds)
 
+# the router's copies of the blocks' LEF views, without the obstruction on the blocks' top layer (block_lef.tcl)
+FLOW_BLOCK_TOP_LAYER := M6
+flow_block_router_lefs = $(foreach block,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(1)/blocks/$(FLOW_DESIGN_$(block)).lef)
+
 flow_environment = PSE_ROOT=$(PSE_ROOT) PSE_LEVEL=$(1) PSE_DESIGN=$(FLOW_DESIGN_$(1)) PSE_BUILD=$(FLOW_BUILD)/$(1) \
   PSE_STAGE_DIR=$(FLOW_BUILD)/$(1)/stages PSE_PLATFORM=$(FLOW_PLATFORM) PSE_VT="$(FLOW_VT)" \
   PSE_MACROS="$(FLOW_MACROS_$(1))" PSE_DONT_USE="$(FLOW_DONT_USE)" PSE_SDC=$(FLOW_SDC_$(1)) \
   PSE_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v \
-  PSE_BLOCK_LEFS="$(filter %.lef,$(call flow_block_views,$(1)))" \
+  PSE_BLOCK_LEFS="$(call flow_block_router_lefs,$(1))" \
   PSE_BLOCK_LIBS_SLOW="$(filter %_slow.lib,$(call flow_block_views,$(1)))" \
   PSE_BLOCK_LIBS_TYPICAL="$(filter %_typical.lib,$(call flow_block_views,$(1)))" \
   PSE_BLOCK_LIBS_FAST="$(filter %_fast.lib,$(call flow_block_views,$(1)))"
@@ -142,7 +146,14 @@ $(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v: $(FLOW_BUILD)/$(1)/stamps/synth.
 	@cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
 	@cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/synth/
 
-$(FLOW_BUILD)/$(1)/stages/$(FLOW_DB_floorplan).odb: $(FLOW_BUILD)/$(1)/stamps/floorplan.hash $(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v
+$(foreach block,$(FLOW_BLOCKS_$(1)),
+$(FLOW_BUILD)/$(1)/blocks/$(FLOW_DESIGN_$(block)).lef: $(FLOW_BUILD)/$(block)/views/$(FLOW_DESIGN_$(block)).lef $(FLOW_SCRIPTS)/block_lef.tcl
+	@mkdir -p $$(@D)
+	@tclsh $(FLOW_SCRIPTS)/block_lef.tcl $(FLOW_BLOCK_TOP_LAYER) $$< $$@
+)
+
+$(FLOW_BUILD)/$(1)/stages/$(FLOW_DB_floorplan).odb: $(FLOW_BUILD)/$(1)/stamps/floorplan.hash $(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v \
+  $(call flow_block_router_lefs,$(1))
 	@echo "floorplan $(1)"
 	@$$(call flow_openroad,$(1),floorplan,$(FLOW_SCRIPTS)/floorplan.tcl)
 

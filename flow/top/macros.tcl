@@ -26,3 +26,11 @@ place_block u_tile2 0 $y MX
 
 set y [expr {$y - $channel - $tile_height}]
 place_block u_tile3 0 $y MX
+
+# The blocks' router views carry no M6 obstruction (flow/scripts/block_lef.tcl), so a routing blockage over each
+# block keeps the top's wires off the blocks' own M6.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [find_macros] {
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}

@@ -17,10 +17,9 @@ set place_density 0.55
 # buses and scan lines cross whole partitions on M7, so long wires get repeaters
 set max_wire_length 150
 
-# The first trial's global route overflowed M3 by 258,000 (channel 1 and the block edges) and took a minute a pass,
-# so the top runs ten passes and leaves the rest to the detailed router, itself cut at 12 passes. M7 carries every
-# wire that crosses a block, so its tracks are not derated.
-set congestion_iterations 10
+# With the router's block views (no M6 obstruction, flow/scripts/block_lef.tcl) the global route of the pass-1
+# placement fell from 309,389 to 2,134 of overflow in ten passes, so the top keeps the default number of passes.
+# M7 carries every wire that crosses a block, so its tracks are not derated.
 set route_iterations 12
 set extra_layer_adjustments {M7 0.0}
 set clock_rules_off 1
