@@ -74,3 +74,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after floorplan and global placement"
+
+# configuration words: bits 14, 15 and 21 to 31 belong to no field of INIT_STATE or SIG[n]
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]",
+         "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]",
+         "cfg_rdata[31]"]
+reason = "bits that the INIT_STATE and SIG[n] tables do not name read 0 (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]",
+         "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]",
+         "cfg_wdata[31]"]
+reason = "bits that the INIT_STATE and SIG[n] tables do not name are ignored on a write (interface, Registers)"
