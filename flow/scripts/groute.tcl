@@ -8,9 +8,12 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 foreach {layer adjustment} $extra_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# a level may cut the overflow passes short (50 by default) and leave the rest to the detailed router
-if {![info exists congestion_iterations]} {
-  set congestion_iterations 50
+# A level's own settings of this stage may cut the overflow passes short (50 by default) and leave the rest to the
+# detailed router, or leave the repair below to the stage before.
+set congestion_iterations 50
+set repair_at_global_route 1
+if {[file exists $level_dir/groute.tcl]} {
+  source $level_dir/groute.tcl
 }
 
 # A level may also take the clock nets' non-default rules off. Where congestion stays, global_route drops them one
@@ -30,17 +33,19 @@ estimate_parasitics -global_routing
 report_stage_timing "global route, before repair" 1
 
 # repair with global-route parasitics; the placer's moves are routed again incrementally
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
+if {$repair_at_global_route} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
