@@ -37,7 +37,7 @@ several corners gives the port budgets of the constraints a single clock arrival
      - ``build/signoff/LEVEL/layout/final.v``
      - ``PSE_FLAT_TILE_NETLIST``, ``PSE_FLAT_CONDITION_NETLIST``, ``PSE_FLAT_TOP_NETLIST``
    * - parasitics of a level
-     - ``build/signoff/LEVEL/parasitics/CORNER.spef``
+     - ``build/signoff/LEVEL/parasitics/SS.spef`` (slow) or ``FF.spef`` (fast)
      - ``PSE_FLAT_TILE_SPEF``, ``PSE_FLAT_CONDITION_SPEF``, ``PSE_FLAT_TOP_SPEF``; ``{corner}`` in the value stands
        for the corner
    * - folder of the sign-off runs

@@ -54,19 +54,19 @@ if {$mode ni {func shift}} {
 set out [file join [setting PSE_FLAT_OUT $root/build/flat_timing] $session]
 file mkdir $out
 
-# inputs, by default those of the sign-off runs of each level
+# inputs, by default those of the sign-off runs of each level, whose SPEF files are named SS, TT and FF
+set tag [dict get {slow SS fast FF} $corner]
 set signoff_dir [setting PSE_FLAT_SIGNOFF_DIR $root/build/signoff]
 foreach level {tile condition top} {
   set key [string toupper $level]
   set netlist($level) [require_file [setting PSE_FLAT_${key}_NETLIST $signoff_dir/$level/layout/final.v]]
-  set spef_path [setting PSE_FLAT_${key}_SPEF $signoff_dir/$level/parasitics/{corner}.spef]
+  set spef_path [setting PSE_FLAT_${key}_SPEF $signoff_dir/$level/parasitics/$tag.spef]
   set spef($level) [require_file [string map [list "{corner}" $corner] $spef_path]]
 }
 set sdc [require_file $root/flow/constraints/top_$mode.sdc]
 
 # standard cells of the corner, then the memories' typical view
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
-set tag [dict get {slow SS fast FF} $corner]
 set libraries {}
 foreach vt {LVT RVT} {
   foreach {group date suffix} {AO 211120 lib.gz INVBUF 220122 lib.gz OA 211120 lib.gz SIMPLE 211120 lib.gz SEQ 220123 lib} {
