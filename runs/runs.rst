@@ -111,5 +111,25 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
      - 259,957
      - not run
      - 136,005 with the blocks, 93%
-
-Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off).
+   * - pass-2
+     - 75ca8a4
+     - condition
+     - sign-off (routed, GDS; three router passes)
+     - -6.8
+     - -22.5
+     - +2.1 ps at FF
+     - 0
+     - 1,335 router, 107 deck markers
+     - 3,977, 54.0%
+   * - pass-2
+     - e6f0904
+     - top
+     - sign-off (routed, GDS; 13 router passes)
+     - -596.0
+     - -231,748 (flow's extraction)
+     - -366.0 ps at SS
+     - 3,477
+     - 577 router, 16,338 deck markers
+     - 135,930 with the blocks, 93%
+Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off), pass-2.rst
+(the condition unit routed and signed off, the top routed over the blocks on M7).

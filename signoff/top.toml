@@ -72,3 +72,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after floorplan and global placement"
+
+# the crossing between the APB slave and the register block: a four-phase handshake with held data
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.xreq", "u_regs.xack"]
+reason = "request and acknowledge of the four-phase handshake, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.xwrite", "u_apb.xwdata", "u_apb.xstrb", "u_apb.xaddr"]
+reason = "request fields, held by the APB slave from its request until the acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xerr", "u_regs.xrdata"]
+reason = "response, held by the register block from its acknowledge until the request falls"
+
+# The condition unit's view gives no clock to the read-data bits that no field names (14, 15, 21 to 31), which are
+# constant 0.
+[[crossing]]
+scheme = "static"
+from = ["u_condition.cfg_rdata"]
+to = ["u_regs.xrdata"]
+reason = "constant bits of the condition unit's read data"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.rst_n_out", "u_core_reset.stage1"]
+reason = "core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.rst_n_out", "u_apb_reset.stage1"]
+reason = "APB reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n_q"]
+reason = "core reset state into the apb_pclk domain, so that the APB slave answers at once during a core reset"
