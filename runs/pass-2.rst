@@ -185,7 +185,8 @@ was still running. Worst slack (ps):
      - -133.9
      - 163
 
-Inside the partitions the flat figures equal their own sign-off to 0.1 ps (tile +5.9 / +3.9 ps hold at FF, the
-condition unit -6.8 ps setup); every miss is in the top's own logic or on its ports. The bus stages' slack is in
+Inside the partitions the flat setup is close to each level's own sign-off (tile +5.9 ps against +6.1, condition
+unit -6.8 ps as signed off), while the tile's hold at FF reads +3.9 ps flat against -1.2 ps alone (not yet traced).
+The large misses are all in the top's own logic or on its ports. The bus stages' slack is in
 the flat timing report (``build/flat_timing_pass2``); the worst are the segment bus from the dispatcher to station
 3 (-248.8 ps setup at SS) and the table read-back from tile 1 (-287.4 ps).
