@@ -537,7 +537,9 @@ APB access
 ----------
 
 The slave follows APB4 without ``PPROT``. Every access except those answered in reset passes the crossing to the core
-and back, so its wait states depend on the phase of the two clocks.
+and back, so its wait states depend on the phase of the two clocks. The slave starts an access on ``PSEL`` in its
+setup phase and does not read ``PENABLE``: it raises ``PREADY`` at the earliest one cycle later, in the access phase,
+where an APB4 master holds ``PENABLE`` high.
 
 .. list-table:: Wait states
    :header-rows: 1

@@ -78,7 +78,7 @@ flow_inputs_repair = $(FLOW_SCRIPTS)/repair.tcl
 flow_inputs_groute = $(FLOW_SCRIPTS)/groute.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/groute.tcl)
 flow_inputs_route = $(FLOW_SCRIPTS)/route.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/route.tcl)
 flow_inputs_eco = $(FLOW_SCRIPTS)/eco.tcl
-flow_inputs_final = $(FLOW_SCRIPTS)/final.tcl
+flow_inputs_final = $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/block_views.tcl
 flow_settings = $(FLOW_VT) | $(FLOW_DONT_USE) | $(FLOW_THREADS)
 
 # views of a routed level, and those of the hardened blocks that a level instantiates
@@ -97,6 +97,7 @@ flow_environment = PSE_ROOT=$(PSE_ROOT) PSE_LEVEL=$(1) PSE_DESIGN=$(FLOW_DESIGN_
   PSE_MACROS="$(FLOW_MACROS_$(1))" PSE_DONT_USE="$(FLOW_DONT_USE)" PSE_SDC=$(FLOW_SDC_$(1)) \
   PSE_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v \
   PSE_BLOCK_LEFS="$(call flow_block_router_lefs,$(1))" \
+  PSE_BLOCK_VIEW_LEFS="$(filter %.lef,$(call flow_block_views,$(1)))" \
   PSE_BLOCK_LIBS_SLOW="$(filter %_slow.lib,$(call flow_block_views,$(1)))" \
   PSE_BLOCK_LIBS_TYPICAL="$(filter %_typical.lib,$(call flow_block_views,$(1)))" \
   PSE_BLOCK_LIBS_FAST="$(filter %_fast.lib,$(call flow_block_views,$(1)))"

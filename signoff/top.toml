@@ -74,6 +74,13 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after floorplan and global placement"
 
 # the crossing between the APB slave and the register block: a four-phase handshake with held data
+# The APB slave takes a transfer on PSEL alone and answers with PREADY in the access phase: after an APB reset the
+# setup phase may have passed unseen (rtl/pse_apb_slave.sv), so PENABLE carries nothing that the slave uses.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts an access on psel alone and answers in the access phase (interface, APB access)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.xreq", "u_regs.xack"]

@@ -39,3 +39,12 @@ set pin_plan {
 set scan_chains {clk {0 1 2 3 4 5}}
 set scan_no_last {*sync?stage1*}
 set scan_max_length 1000
+
+# Pass-2 left 1,460 of its 1,930 router violations in one 20 um square of the signature table, where 57 of its 64
+# clock gates stand among their registers with some 150 clock buffers, 57 gate delay buffers and 160 slew buffers.
+# There the clock nets lose their non-default rule (double spacing), and leaf clusters stay within 20 um, which
+# took the unit's clock and delay buffers from 928 to 707 (probe runs of the clock tree and repair stages).
+# Setup missed by 6.8 ps on 5 endpoints, so repair keeps 10 ps of margin.
+set clock_rules_off 1
+set cts_cluster_diameter 20
+set setup_margin 10

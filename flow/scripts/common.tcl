@@ -8,6 +8,12 @@ set hold_margin 10
 set layer_adjustment 0.25
 set extra_layer_adjustments {}
 set route_iterations 64
+# clock tree: the builder's own limit on a sink cluster's diameter unless a level sets one (um)
+set cts_cluster_diameter {}
+# margins on the slew and capacitance limits for repair_design, which sees estimated wires: routed leaf and
+# port nets run on M2 and M3 and came out up to 20% slower (tile pass-1, output358/Y 0.386 ns against 0.32)
+set slew_margin 20
+set cap_margin 10
 source $level_dir/settings.tcl
 
 source $platform/liberty_suppressions.tcl

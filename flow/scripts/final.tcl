@@ -57,3 +57,9 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(PSE_BUILD)/final.v
+
+# A level with hardened blocks was placed and routed with the router's copies of their views (block_lef.tcl). The
+# database handed over is read back from the DEF with the blocks' own views, in a session of its own.
+if {[llength [concat $::env(PSE_BLOCK_VIEW_LEFS)]]} {
+  exec openroad -exit -no_init -no_splash -threads 1 $::env(PSE_ROOT)/flow/scripts/block_views.tcl >@ stdout 2>@ stderr
+}

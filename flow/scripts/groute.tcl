@@ -34,7 +34,7 @@ report_stage_timing "global route, before repair" 1
 
 # repair with global-route parasitics; the placer's moves are routed again incrementally
 if {$repair_at_global_route} {
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt

@@ -7,7 +7,7 @@ load_stage 4_1_cts both
 estimate_parasitics -placement
 report_stage_timing "clock tree, before repair" 1
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement

@@ -34,3 +34,9 @@ set pin_plan {
 set scan_chains {clk {0 1 2 3 4}}
 set scan_no_last {*sync?stage1*}
 set scan_max_length 1000
+
+# Pass-1 routed miss: 2 clock pins at 89.9 ps of slew at TT, on a leaf net of 13 sinks spread over 46 um and
+# routed on M2 and M3. With leaf clusters of 20 um at most, the tree's skew before repair fell from 278 to 254 ps and
+# hold repair took 2,477 buffers in place of 2,535 (probe runs of the clock tree and repair stages). A hold margin of
+# 14 ps took 3,883 buffers, and one of 20 ps ran out of buffers (RSZ-0060) after 6,279, so the margin stays at 10.
+set cts_cluster_diameter 20
