@@ -231,56 +231,79 @@ channel or pocket.
 Routed slack of the stages
 --------------------------
 
-The flat timing of the engine (see the flat timing document) reports the worst setup and hold slack of every stage
-below, at both corners, from the routed netlists and extracted parasitics of all three levels. It has not been run
-on routed inputs yet, because the sign-off runs of the levels and the routed top on the current floorplan do not
-exist yet. Every figure in this table is therefore "not yet run".
+The flat timing of the engine (see the flat timing document) reports the worst setup and hold slack of every stage,
+at both corners, from the routed netlists and extracted parasitics of all three levels. The table below is the bus
+stage table of its report for run pass-2-flat (``build/flat_timing_pass2/summary.txt``, copied unchanged): tile at
+c03f97a, condition unit at 75ca8a4 (each from its sign-off run), top at e6f0904 (routed netlist and the flow's
+extraction). Functional mode, slack in ps. The last column gives the top's repeaters over the worst paths to the
+stage's endpoints, counted once each, and the most that one path passes; hold buffers and the flow's slew and wire
+buffers count as repeaters here.
 
-.. list-table:: Stage slack (ps), functional mode
-   :header-rows: 1
+::
 
-   * - Stage
-     - Setup, slow
-     - Hold, slow
-     - Hold, fast
-   * - segment bus: dispatcher to tiles 1 and 2, to stations 0 and 3; stations to tiles 0 and 3
-     - not yet run
-     - not yet run
-     - not yet run
-   * - table bus and read-back: register block to tiles 1 and 2 and to stations 0 and 3; stations to tiles 0 and 3,
-       and back
-     - not yet run
-     - not yet run
-     - not yet run
-   * - word credits: tiles 1 and 2 to the dispatcher, tiles 0 and 3 through their stations
-     - not yet run
-     - not yet run
-     - not yet run
-   * - fetch, fetch credit, reply and done
-     - not yet run
-     - not yet run
-     - not yet run
-   * - events and event credits: tiles 1 and 2 to the condition unit, tiles 0 and 3 through their stations
-     - not yet run
-     - not yet run
-     - not yet run
-   * - verdicts and verdict ready
-     - not yet run
-     - not yet run
-     - not yet run
-   * - configuration and idle
-     - not yet run
-     - not yet run
-     - not yet run
-   * - reset: core register to every stage, each stage to its partition and to its bus stations, hub stage to
-       dispatcher and egress
-     - not yet run
-     - not yet run
-     - not yet run
+    bus stage slack (ps)                           func slow setup    func slow hold   func fast setup    func fast hold  repeaters
+    -------------------------------------------------------------------------------------------------------------------------------
+    segment bus, dispatcher to station 0                    -162.1             215.0             133.6             121.8     725/20
+    segment bus, station 0 to tile 0                         456.9              92.8             647.3              53.0     893/21
+    segment bus, dispatcher to tile 1                        -51.0              85.0             157.8              72.4     549/19
+    segment bus, dispatcher to tile 2                       -143.4             172.0              78.2             127.1     463/19
+    segment bus, dispatcher to station 3                    -248.8             262.2              31.9             155.8     639/20
+    segment bus, station 3 to tile 3                         572.6             -14.4             748.5             -18.4     521/19
+    word credits, tile 0 to station 0                        485.7             128.3             707.3              37.6        8/8
+    word credits, station 0 to dispatcher                    367.3             352.6             611.6             215.5      27/18
+    word credits, tile 1 to dispatcher                       255.8             285.6             594.9             103.9      20/14
+    word credits, tile 2 to dispatcher                       256.2             266.7             577.1             122.3      15/13
+    word credits, tile 3 to station 3                        425.9             174.2             654.0              71.0        7/7
+    word credits, station 3 to dispatcher                    537.6             260.4             689.4             163.6      28/17
+    table bus, registers to station 0                        394.4             148.3             626.4              64.1     410/24
+    table bus, station 0 to tile 0                           495.4              81.1             694.7              49.1     336/20
+    table bus, registers to tile 1                           368.0              63.1             606.5              41.7     330/23
+    table bus, registers to tile 2                           486.9              16.5             698.1               0.0     302/22
+    table bus, registers to station 3                        419.8              48.4             622.7              -8.3     333/23
+    table bus, station 3 to tile 3                           599.1               5.6             760.3             -15.4     213/19
+    table read-back, tile 0 to station 0                     479.2             115.9             741.4              19.3       40/9
+    table read-back, station 0 to registers                  -41.4             285.6             362.9             132.0      27/24
+    table read-back, tile 1 to registers                    -287.4             391.5             255.4             168.0      23/19
+    table read-back, tile 2 to registers                    -166.7             243.1             353.8              92.0      19/17
+    table read-back, tile 3 to station 3                     422.6             169.8             691.3              65.8       40/8
+    table read-back, station 3 to registers                  128.8             207.7             506.0              84.4      26/24
+    fetch, dispatcher to condition unit                      184.8              53.5             557.1              28.4      86/17
+    fetch credit, condition unit to dispatcher               519.2             183.0             755.2              57.1      11/11
+    reply and done, condition unit to dispatcher               1.5              89.5             357.3               2.3      14/13
+    events, tile 0 to station 0                              584.4              13.1             790.5             -44.4        8/8
+    events, station 0 to condition unit                      381.8             143.9             605.3             107.3     162/18
+    events, tile 1 to condition unit                         332.3             210.9             584.7             134.2      12/12
+    events, tile 2 to condition unit                         282.6             239.2             538.5             154.5      11/11
+    events, tile 3 to station 3                              431.1             147.5             691.3              38.6     201/10
+    events, station 3 to condition unit                      433.0             113.1             597.4              91.7     151/17
+    event credit, condition unit to station 0                264.3             384.1             571.2             199.7      12/12
+    event credit, station 0 to tile 0                        384.4             192.6             621.1             126.8      17/17
+    event credit, condition unit to tile 1                   209.3             373.8             549.1             211.0      11/11
+    event credit, condition unit to tile 2                   146.9             430.0             523.5             238.1      11/11
+    event credit, condition unit to station 3                394.7             268.3             674.3             111.5      12/12
+    event credit, station 3 to tile 3                        452.3             125.0             672.8              69.5      16/16
+    verdicts, condition unit to egress                        13.6             150.1             416.7              27.6      82/20
+    verdict ready, egress to condition unit                  335.6             145.9             574.1             115.8      16/16
+    configuration, registers to condition unit                68.7              -0.2             466.3              -6.7      23/15
+    configuration, condition unit to top                      54.0             166.5             437.4              31.2      32/16
+    idle, tiles to registers                                 -60.3             415.9             428.8             202.0      10/10
+    reset, core register to reset stations                   498.3              45.4             676.1              17.9      21/19
+    reset, station to tile 0                                 119.5             136.0             375.7             103.1      16/16
+    reset, station to tile 1                                 168.5              94.0             430.7              51.1      17/17
+    reset, station to tile 2                                 236.0              29.2             475.5               9.5      17/17
+    reset, station to tile 3                                 137.5             109.2             391.5              78.4      15/15
+    reset, station to condition unit                         585.3              90.1             753.5              51.0      20/20
+    reset, station to bus stations                           673.1              41.9             795.3              15.8      26/16
+    reset, hub station to dispatcher and egress             -283.7             -66.1              49.1             -77.2      67/22
 
-The flat timing script resolves each stage by the register names of the RTL and the partition ports that the bus
-enters or leaves, and it reports every stage on its own row (52 stages in all). The table above will take those rows
-once the run exists.
+Nine stages miss setup at the slow corner, each starting or ending at the dispatcher, the register block or the hub
+reset stage (worst: segment bus to station 3 -248.8 ps, read-back from tile 1 -287.4 ps, the hub reset stage
+-283.7 ps), where the routed top detours around the crowded channel 1: its global route left 3,477 of overflow, 2,485
+of it horizontal usage over the condition unit and tile 1, where no horizontal layer is free (run pass-2-top). Six
+stages miss hold: the hub reset stage to the dispatcher and egress (-77.2 ps fast, -66.1 ps slow), events from tile
+0 to station 0 (-44.4 ps fast), the segment bus and table bus from station 3 to tile 3 (-18.4 and -15.4 ps fast; the
+segment bus -14.4 ps slow too), the table bus to station 3 (-8.3 ps fast) and the configuration bus (-6.7 ps fast,
+-0.2 ps slow). None of these is signed off; the top's sign-off slack is open.
 
 
 Latency
@@ -314,6 +337,6 @@ shorter limit.
 What is not measured yet
 ------------------------
 
-* Repeater counts and M7 tracks used by each bus: they need the routed top on the current floorplan.
-* Routed slack of every stage: it needs the sign-off runs of all three levels and the routed top.
-* The M7 track budget is computed from the settings, not counted on the current floorplan's database.
+* M7 tracks used by each bus: the budget above is computed from the settings, not counted on the routed database.
+* Stage slack after closure: the figures above are from the first routed pass of every level, with the top's timing
+  far from met.

@@ -153,8 +153,43 @@ of one port. Such a net carries a constant and no timing. Any other unannotated 
 Results
 -------
 
-The final table will come from the sign-off outputs of the three levels, which do not exist yet. No figure below is
-a sign-off result.
+Run pass-2-flat, ``make flat-timing`` with four threads, read the tile's and the condition unit's sign-off outputs
+(netlist and SPEF of runs pass-1-tile, c03f97a, and pass-2-condition, 75ca8a4) and the routed top of e6f0904 with
+its flow extraction (``build/top/final.v``, ``build/top/reports/routed.spef``). Its report,
+``build/flat_timing_pass2/summary.txt``, is copied here unchanged (ps).
+
+::
+
+    mode   corner  setup WNS    setup TNS setup viol   hold WNS     hold TNS  hold viol
+    -----------------------------------------------------------------------------------
+    func   slow       -596.0    -161375.1        982     -366.0    -123000.7        926
+    func   fast       -212.1     -15876.0        179     -321.7    -130670.7       1186
+    shift  slow        368.0          0.0          0     -114.3       -462.2         12
+    shift  fast        576.7          0.0          0     -133.9      -4419.5        163
+
+::
+
+    worst slack (ps) by level   func slow setup    func slow hold   func fast setup    func fast hold  shift slow setup   shift slow hold  shift fast setup   shift fast hold
+    -------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+    top to partitions                    -143.4             -14.4              78.2             -18.4            5433.3             -14.4            5640.1             -18.4
+    partitions to top                    -287.4              13.1             255.4             -44.4            8712.6              13.1            9255.4             -44.4
+    tiles to condition unit               282.6             210.9             538.5             134.2            9282.6             210.9            9538.5             134.2
+    condition unit to tiles               146.9             373.8             523.5             211.0            9146.9             373.8            9523.5             211.0
+    inside top                           -548.5            -366.0            -157.9            -321.7             368.0            -114.3             576.7            -133.9
+    inside u_tile0                          5.9              30.4             431.5               3.9            9016.8              31.2            9493.1               9.0
+    inside u_tile1                          6.1              30.4             431.5               7.4            9016.8              31.2            9493.1               9.0
+    inside u_tile2                          6.1              30.4             431.5               7.4            9016.8              31.2            9493.1               9.0
+    inside u_tile3                          4.2              30.4             431.5               1.3            9016.8              31.2            9493.1               9.0
+    inside u_condition                     -6.8              17.7             305.7               2.1            8993.2              31.5            9305.7               2.7
+
+The bus stage table of the same report is in the bus plan document (Routed slack of the stages).
+
+Inside the partitions the flat slack follows each level's own sign-off: tile setup +4.2 to +6.1 ps against +6.1 ps
+alone, condition unit -6.8 ps as signed off. The tile's fast-corner hold reads +1.3 to +7.4 ps flat against -1.2 ps
+alone; the difference has not been traced. Every large miss lies in the top's own logic or on its boundary: setup
+-596.0 ps from the dispatcher's head register to the slot table's clock-gate enables, and hold -366.0 ps between
+slot-table registers whose clocks arrive 0.47 ns apart, after routed clock nets that detour round channel 1 (run
+pass-2-top). The top's figures use the flow's extraction, not a sign-off SPEF.
 
 Failure on a bad input
 ~~~~~~~~~~~~~~~~~~~~~~
