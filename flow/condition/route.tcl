@@ -1,4 +1,4 @@
-# In pass-1 the detailed router's passes on this unit took 15 to 40 minutes each, with 9,637, 2,310, 1,930, 1,017
-# and 818 violations after passes 0 to 4, and a few regions kept most threads idle. The first full pass stops after
-# pass 2 (three passes), so that sign-off sees the routed unit; the congested regions are for closure.
-set route_iterations 2
+# Pass-1 and pass-2 capped the router at three passes, which took 60 minutes with the signature table's crowded
+# square (1,930 violations left). With that square relieved (settings.tcl) three passes took 7 minutes and left 681
+# violations (run pass-3-condition), so the router runs up to 20 passes.
+set route_iterations 19

@@ -14,6 +14,10 @@ set cts_cluster_diameter {}
 # port nets run on M2 and M3 and came out up to 20% slower (tile pass-1, output358/Y 0.386 ns against 0.32)
 set slew_margin 20
 set cap_margin 10
+# repair on the routed database (eco.tcl), with its own hold margin
+set eco_repair 1
+set eco_hold_margin 5
+set eco_rounds 2
 source $level_dir/settings.tcl
 
 source $platform/liberty_suppressions.tcl

@@ -54,3 +54,10 @@ set pin_plan {
 set scan_chains {clk {0 1 2 3 4} apb_pclk {5}}
 set scan_no_last {*sync?stage1*}
 set scan_max_length 1000
+
+# Leaf clusters of 20 um at most: in a probe from the pass-2 placement, global-route overflow fell from 3,477 to
+# 2,571 and setup TNS at global route from -199,575 to -75,276 ps (WNS -513.4 to -594.9 ps, hold WNS -306.8 to
+# -232.2 ps, hold TNS -73,874 to -117,413 ps).
+set cts_cluster_diameter 20
+# no repair on the routed top: its misses are far beyond what an incremental repair in the crowded channel can route
+set eco_repair 0
