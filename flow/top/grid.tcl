@@ -9,8 +9,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 # The rails' stacked vias up to M7 end in V6 arrays whose cuts stood 34 nm apart, where the deck wants 45
-# (pass-2: 16,299 V6.S.1-2-3 markers, 11,839 of them in the channels): they get the blocks' cut pitch.
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
+# (pass-2: 16,299 V6.S.1-2-3 markers, 11,839 of them in the channels). At a cut pitch of 78 nm they stand 46 nm
+# apart, seven cuts to a strap crossing in place of eight (probe of the grid stage, cut boxes read from the database).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
