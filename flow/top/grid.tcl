@@ -1,11 +1,13 @@
 # Channel rows (M1 and M2 rails) and the blocks' M6 supply pins join M7 straps, which stand only in the gaps between
-# the reserved bands: two pairs in every gap but the first and last, 0.6 um or more in from its sides. An M8 and M9 mesh covers the die.
+# the reserved bands: two pairs in every gap but the first and last, 0.6 um or more in from its sides. An M8 and M9
+# mesh covers the die.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Every block's centre (x = 104.976 um) lies in the reserved band at 100 to 110 um, and sign-off's drop at the top
 # is worst there, along the blocks' M6 supply pins from the nearest M7 straps (pass-2: 27.8 mV at u_tile3, with the
-# nearest straps 8.0 to 12.0 um away). The pairs stand 0.6 um or more from the bands' edges, so that the nearest are 5.9 to 8.6 um away.
+# nearest straps 8.0 to 12.0 um away). The pairs stand 0.6 um or more from the bands' edges, so that the nearest
+# are 5.9 to 8.6 um away.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 30.0 -offset 6.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch 30.0 -offset 20.9
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
