@@ -6,7 +6,10 @@ set tile_height 133.92
 set condition_height 101.52
 set pocket 11.664
 set die_height [expr {4 * $tile_height + $condition_height + 5 * $channel}]
-set row_margin 0.27
+# The rows start three rows above the south edge: with one row, the via stacks from the first rail to the M7 straps
+# landed on M5 next to the APB and scan pins (M5, 0.19 um deep), and sign-off's LVS joined VDD, VSS and
+# apb_pwdata[1] there (pass-2).
+set row_margin 0.81
 set channel_limit 12.0
 
 # rows stop one row short of the blocks; at a density of 0.75 the dispatcher packed the west of channel 1 solid, and
