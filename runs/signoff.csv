@@ -19,18 +19,18 @@ tile,bench_accept_to_verdict_cycles,9
 tile,bench_bytes_per_cycle,15.717
 tile,bench_header_to_lookup_cycles,9
 tile,bench_lanes,16
-tile,cell_area_um2,4469.31
+tile,cell_area_um2,4355.26
 tile,core_area_um2,27378.7
 tile,die_area_um2,28116.8
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,-0.001196
+tile,hold_slack_ns,0.00288
 tile,period_ns,1
-tile,power_mw,49.7708
-tile,setup_slack_ns,0.00608
+tile,power_mw,47.591
+tile,setup_slack_ns,0.003111
 tile,synth_cells,27513
 tile,timed_endpoints,22344
-tile,wire_length_um,284394
+tile,wire_length_um,280396
 top,bench_accept_to_verdict_cycles,9
 top,bench_bytes_per_cycle,15.717
 top,bench_header_to_lookup_cycles,9

@@ -7,6 +7,10 @@ source $::env(PSE_ROOT)/flow/scripts/common.tcl
 # destroys the wires of the nets whose pins they touch; the detailed router then routes only those nets. (Up to
 # pass-2 a repair here rerouted the whole tile, 1.1 million violations after the first pass, because the moved
 # cells' wires stood.) A level turns the repair off with eco_repair 0; the stage then keeps the routed database.
+# a level's own settings of this stage
+if {[file exists $level_dir/eco.tcl]} {
+  source $level_dir/eco.tcl
+}
 set ::clock_tree_built 1
 set reports $::env(PSE_BUILD)/reports
 file mkdir $reports
@@ -100,7 +104,36 @@ proc eco_round {round} {
   if {[file exists $level_dir/route.tcl]} {
     uplevel #0 [list source $level_dir/route.tcl]
   }
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+  # A pin that the router finds no access to (DRT-1231), on a net that the round did not touch, stops the router early;
+  # its instance's nets lose their wires too and the router runs again (condition unit, pass-3).
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1} \
+            message]} {
+      break
+    }
+    if {$attempt > 5 || ![regexp {DRT-1231} $message]} {
+      error $message
+    }
+    flush stdout
+    set pin_log [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
+      [read [open $::env(PSE_BUILD)/logs/eco.log]]]
+    set freed 0
+    foreach {whole pin} $pin_log {
+      set inst [[ord::get_db_block] findInst [join [lrange [split $pin /] 0 end-1] /]]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+    puts "eco round $round: no access point (DRT-1231), wires of $freed more nets removed, router attempt [expr {$attempt + 1}]"
+    if {$freed == 0} {
+      error $message
+    }
+  }
   if {![design_is_routed]} {
     error "some nets are not routed after the repair"
   }
@@ -117,10 +150,12 @@ puts "routed: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold
 if {!$eco_repair || ($setup >= 0 && $hold >= 0)} {
   puts "eco: no repair ([expr {$eco_repair ? {routed timing met} : {turned off for this level}}])"
   file copy -force $stage_dir/5_2_route.odb $stage_dir/5_3_eco.odb
+  # the copy keeps the routed database's date, which would leave the stage older than its stamp
+  file mtime $stage_dir/5_3_eco.odb [clock seconds]
   report_clock_skew -setup
   report_clock_skew -hold
   report_design_area
-  return
+  exit 0
 }
 
 # Rounds until the extracted timing is met or eco_rounds have run; each round's database is extracted again in a
