@@ -131,5 +131,27 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
      - 3,477
      - 577 router, 16,338 deck markers
      - 135,930 with the blocks, 93%
+   * - pass-3
+     - 9549f06
+     - tile
+     - sign-off (routed, two repair rounds on the routed tile, GDS): SIGNOFF PASS
+     - +3.1
+     - 0
+     - +2.9 ps at FF
+     - 0
+     - 0 router, 0 deck markers
+     - 4,355, 54.4%
+   * - pass-3
+     - 1b520d6
+     - condition
+     - sign-off (routed, 20 router passes, GDS)
+     - -22.3
+     - -60.9
+     - -4.7 ps at FF
+     - 0
+     - 0 router, 0 deck markers
+     - 3,937, 53.7%
+
 Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off), pass-2.rst
-(the condition unit routed and signed off, the top routed over the blocks on M7).
+(the condition unit routed and signed off, the top routed over the blocks on M7), pass-3.rst (the tile signed off,
+the condition unit routed clean, the top on the new block views).

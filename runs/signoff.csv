@@ -3,18 +3,18 @@ condition,bench_accept_to_verdict_cycles,9
 condition,bench_bytes_per_cycle,15.717
 condition,bench_header_to_lookup_cycles,9
 condition,bench_lanes,16
-condition,cell_area_um2,3977.15
+condition,cell_area_um2,3937.49
 condition,core_area_um2,18328.3
 condition,die_area_um2,18946.1
 condition,excepted_endpoints,0
 condition,exceptions,2
-condition,hold_slack_ns,0.002063
+condition,hold_slack_ns,-0.0047
 condition,period_ns,1
-condition,power_mw,33.6736
-condition,setup_slack_ns,-0.006849
+condition,power_mw,32.2228
+condition,setup_slack_ns,-0.022309
 condition,synth_cells,21532
 condition,timed_endpoints,21452
-condition,wire_length_um,263845
+condition,wire_length_um,250559
 tile,bench_accept_to_verdict_cycles,9
 tile,bench_bytes_per_cycle,15.717
 tile,bench_header_to_lookup_cycles,9
