@@ -8,44 +8,44 @@ and response signature matches per flow before it sends verdicts on a 64-bit AXI
 
 ![routed tile](doc/images/tile_routed.png)
 
-The design is not signed off. RTL is frozen at commit fd355a7: from there on, RTL changes are fixes of faults that a
-run has shown, each with the report line that calls for it. The outline is frozen with it: a die of 209.952 x 696.6 um
-(146,253 um2, aspect 1:3.3), tiles of 209.952 x 133.92 um and a condition unit of 186.624 x 101.52 um, from 54% and
-52% utilization, 11.88-um channels and the chip's M7 bands (a third of the tracks). RTL freeze is declared in the
-specification too (Floorplan, Outline). In the first full pass (`runs/pass-1.rst`) the tile went through the whole
-flow to GDS and through the sign-off command, with three small misses open. In the second pass (`runs/pass-2.rst`)
-the condition unit was routed (1,930 router violations left, all but a few hundred in one crowded square at its
-signature table) and signed off with timing nearly met, and the top was routed to GDS over the blocks on M7 with
-577 router violations and large timing misses (setup -596 ps, hold -366 ps) from its unrepaired global route. What
-is open at each level stands in `signoff/pending` with its figure.
+The design is not signed off as a whole: the tile is (SIGNOFF PASS, run pass-3-tile, `runs/pass-3.rst`), the
+condition unit and the top are not. RTL is frozen at commit fd355a7: from there on, RTL changes are fixes of faults
+that a run has shown, each with the report line that calls for it. The outline is frozen with it: a die of 209.952 x
+696.6 um (146,253 um2, aspect 1:3.3), tiles of 209.952 x 133.92 um and a condition unit of 186.624 x 101.52 um, from
+54% and 52% utilization, 11.88-um channels and the chip's M7 bands (a third of the tracks). RTL freeze is declared in
+the specification too (Floorplan, Outline). The first pass (`runs/pass-1.rst`) took the tile to GDS and sign-off;
+the second (`runs/pass-2.rst`) routed the condition unit and the top. In the third pass the tile signed off after
+two repair rounds on its routed database, the condition unit routed with no violation and misses setup by 22.3 ps,
+hold by 4.7 ps, its clock slew limit on 4 pins and its drop limit, and the top was rebuilt on the new block views.
+What is open at each level stands in `signoff/pending` with its figure.
 
 The top's router reads copies of the blocks' LEF views without their M6 obstruction, with an M6 routing blockage
 over each block instead (`flow/scripts/block_lef.tcl`), because the global router otherwise takes M7 above a block
-as blocked. The top's database therefore holds those copies, which the sign-off check `macros` reports as a
-difference from the blocks' own views; the GDS is written with the blocks' own views and GDS.
+as blocked. The final stage reads the routed top back from its DEF with the blocks' own views
+(`flow/scripts/block_views.tcl`), so the database and the GDS handed over carry the blocks' own views.
 
 ## Targets and results
 
-The figures come from the bench under the sign-off tool, from the sign-off runs of pass-1 and from the project's own
+The figures come from the bench under the sign-off tool, from the sign-off runs of pass-1 to pass-3 and from the project's own
 scripts, each with the run or commit that made it. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps
 setup and 10 ps hold uncertainty and the SRAMs' 10% typical-view derate, on the routed database with extracted
 parasitics. Power and figures that rest on the abstract SRAM models are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 1,000 ps at SS | setup +6.1 ps, hold -1.2 ps at FF (2 endpoints) | pass-1 tile |
-| Core clock, condition unit | 1,000 ps at SS | setup -6.8 ps (5 endpoints), hold +2.1 ps | pass-2 condition |
+| Core clock, tile | 1,000 ps at SS | setup +3.1 ps, hold +2.9 ps at FF; SIGNOFF PASS | pass-3 tile |
+| Core clock, condition unit | 1,000 ps at SS | setup -22.3 ps (10 endpoints), hold -4.7 ps at FF (3 endpoints) | pass-3 condition |
 | Core clock, top | 1,000 ps at SS | setup -596 ps, hold -366 ps | pass-2 top |
 | Header to first lookup, no competing traffic | at most 14 cycles | 9 (worst lane, tiles 0 and 3) | bench `+test=latency`, 3f6b7af |
 | Accept to verdict, request already matched | at most 13 cycles | 9 (worst lane) | bench `+test=latency`, 3f6b7af |
 | Throughput on the stated workload | at least 15.2 bytes per cycle (95% of 16 lanes) | 15.717 bytes per cycle (16 lanes) | bench `+test=workload`, 3f6b7af |
 | Cells | about 126,000 | 149,700 after synthesis (137,800 without buffers) | trial-1 (466792d) |
 | SLVT share | at most 28% | 0% at every level | `scripts/check_slvt.tcl`, 197c2e2 |
-| Utilization at freeze | 54% tiles, 52% condition unit | tile 54.8%, condition unit 54.0%, routed | pass-1 tile, pass-2 condition |
+| Utilization at freeze | 54% tiles, 52% condition unit | tile 54.4%, condition unit 53.7%, routed | pass-3 tile, pass-3 condition |
 | Top channels | at most 12 um | 11.88 um | floorplan settings, 3744717 |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 26 of 30 and 15 of 20, condition unit 28 of 30 and 16 of 20 | sign-off `mutants`, pass-1 tile, pass-2 condition |
-| Coverage | 90% lines and branches | tile 100% and 99.3% | sign-off `coverage`, pass-1 tile |
-| Static IR drop | 3% (2.0% top, 1.0% per partition) | tile 0.42%, condition unit 1.02% | pass-1 tile, pass-2 condition |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 26 of 30 and 15 of 20, condition unit 28 of 30 and 16 of 20 | sign-off `mutants`, pass-3 tile, pass-3 condition |
+| Coverage | 90% lines and branches | tile 100% and 99.3%, condition unit 99.1% and 98.8% | sign-off `coverage`, pass-3 tile, pass-3 condition |
+| Static IR drop | 3% (2.0% top, 1.0% per partition) | tile 0.42%, condition unit 1.40% | pass-3 tile, pass-3 condition |
 | DRC, LVS, routing | clean | tile clean; condition unit 107 DRC markers, 94 shorts, 1,335 router violations; top 577 router violations | pass-1 tile, pass-2 |
 | Reserved M7 tracks | no shape | no shape in the 7 bands | `scripts/check_reserved_m7.tcl`, pass-2 top |
 
