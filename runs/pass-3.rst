@@ -114,3 +114,46 @@ database (``flow/condition/eco.tcl``).
 Sign-off verdict: SIGNOFF FAIL, on slack, clocks and ir; routing, drc, lvs and electrical now pass (their pending rows
 were removed). The M5 straps added over the memories made the drop worse (1.02% in pass-2): in the macro grid they
 stand in place of the core's straps over the memories rather than beside them. They are to come out.
+
+Top (run pass-3-top)
+--------------------
+
+Scripts of 1b520d6, with the tile and condition unit views of this pass (the tile's stages were kept with ``make
+-o`` on its views and GDS, since the repair stage's later edits do not change what it does on the tile). After the
+tree and repair at both corners the flow read setup -11.5 ps and hold -1.9 ps with placement parasitics. Global
+route left 3,330 of overflow (pass-2: 3,477) and read setup -396.5 ps and hold -187.4 ps; the detailed router left
+579 violations. Routed, the flow's extraction read setup -453.7 ps (TNS -154,655 ps) and hold -218.3 ps; the top
+takes no repair on its routed database (``eco_repair 0``).
+
+.. list-table:: Top, sign-off figures (pass-2 in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, func, SS / TT / FF
+     - -453.7 / -214.3 / -87.9 ps (-596.0 / -345.0 / -212.1); 910 endpoints at SS, TNS -131.3 ns
+   * - Hold WNS, func, SS / TT / FF
+     - -218.3 / -206.7 / -201.6 ps (-366.0 / -339.6 / -321.7)
+   * - Shift, SS
+     - setup +459.2 ps, hold as func
+   * - Port skew (SS), worst clock slew (TT)
+     - 88.4 ps (281.9), 317.4 ps on 468 pins
+   * - Router violations (sign-off count), DRC markers judged
+     - 803 (515), 37 in 6 rules (16,338); V6.S.1-2-3 1 (16,299)
+   * - LVS
+     - 2 shorts: VDD, VSS and two clock nets in channel 1; the condition unit's constant ``cfg_rdata`` bits
+   * - IR drop
+     - 3.15% on VDD, 3.12% on VSS (3.98%, 3.92%; limit 2.0%)
+   * - Power at TT on the workload run
+     - 231.8 mW (244)
+   * - Macros, structure
+     - pass (the final database carries the blocks' own views; ``apb_penable`` listed)
+   * - Reserved M7 bands, SLVT (own checks on ``build/top/final.odb``)
+     - no M7 shape in the 7 bands (17,614 M7 shapes, 26,889 routed nets); 0 of 26,019 cells SLVT
+
+Sign-off verdict: SIGNOFF FAIL; open: routing, ir, drc, lvs, slack, clocks, electrical, levels. The cause of the
+timing misses is the same as in pass-2: channel 1 holds the slot table (6,361 cells, about 67% of its rows) and its
+horizontal layers are full, so global routing puts 2,485 of its 3,477 overflow (pass-2 figures) on horizontal edges
+over tile 1 and the condition unit, where no horizontal layer is free, and the detailed router detours those nets
+(pass-2: a clock net with a 116 um span routed 448 um, 239 um of it on M7). Flat timing was not run again on this
+pass; the flat figures in the documents are those of run pass-2-flat.

@@ -151,6 +151,16 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
      - 0
      - 0 router, 0 deck markers
      - 3,937, 53.7%
+   * - pass-3
+     - 1b520d6
+     - top
+     - sign-off (routed, GDS; blocks of pass-3)
+     - -453.7
+     - -131,300
+     - -218.3 ps at SS
+     - 3,330
+     - 803 router, 37 deck markers
+     - 4,302 of cells; 93% with the blocks
 
 Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off), pass-2.rst
 (the condition unit routed and signed off, the top routed over the blocks on M7), pass-3.rst (the tile signed off,

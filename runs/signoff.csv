@@ -35,17 +35,17 @@ top,bench_accept_to_verdict_cycles,9
 top,bench_bytes_per_cycle,15.717
 top,bench_header_to_lookup_cycles,9
 top,bench_lanes,16
-top,cell_area_um2,4434.9
-top,core_area_um2,146139
+top,cell_area_um2,4301.65
+top,core_area_um2,117909
 top,die_area_um2,146253
 top,excepted_endpoints,376
 top,exceptions,14
-top,hold_slack_ns,-0.365958
+top,hold_slack_ns,-0.218277
 top,lane_efficiency,0.982313
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,244.266
-top,setup_slack_ns,-0.595988
+top,power_mw,231.786
+top,setup_slack_ns,-0.453687
 top,synth_cells,19592
 top,timed_endpoints,23198
-top,wire_length_um,461570
+top,wire_length_um,456252

@@ -35,7 +35,7 @@ parasitics. Power and figures that rest on the abstract SRAM models are estimate
 |---|---|---|---|
 | Core clock, tile | 1,000 ps at SS | setup +3.1 ps, hold +2.9 ps at FF; SIGNOFF PASS | pass-3 tile |
 | Core clock, condition unit | 1,000 ps at SS | setup -22.3 ps (10 endpoints), hold -4.7 ps at FF (3 endpoints) | pass-3 condition |
-| Core clock, top | 1,000 ps at SS | setup -596 ps, hold -366 ps | pass-2 top |
+| Core clock, top | 1,000 ps at SS | setup -453.7 ps, hold -218.3 ps | pass-3 top |
 | Header to first lookup, no competing traffic | at most 14 cycles | 9 (worst lane, tiles 0 and 3) | bench `+test=latency`, 3f6b7af |
 | Accept to verdict, request already matched | at most 13 cycles | 9 (worst lane) | bench `+test=latency`, 3f6b7af |
 | Throughput on the stated workload | at least 15.2 bytes per cycle (95% of 16 lanes) | 15.717 bytes per cycle (16 lanes) | bench `+test=workload`, 3f6b7af |
@@ -45,9 +45,9 @@ parasitics. Power and figures that rest on the abstract SRAM models are estimate
 | Top channels | at most 12 um | 11.88 um | floorplan settings, 3744717 |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 26 of 30 and 15 of 20, condition unit 28 of 30 and 16 of 20 | sign-off `mutants`, pass-3 tile, pass-3 condition |
 | Coverage | 90% lines and branches | tile 100% and 99.3%, condition unit 99.1% and 98.8% | sign-off `coverage`, pass-3 tile, pass-3 condition |
-| Static IR drop | 3% (2.0% top, 1.0% per partition) | tile 0.42%, condition unit 1.40% | pass-3 tile, pass-3 condition |
-| DRC, LVS, routing | clean | tile clean; condition unit 107 DRC markers, 94 shorts, 1,335 router violations; top 577 router violations | pass-1 tile, pass-2 |
-| Reserved M7 tracks | no shape | no shape in the 7 bands | `scripts/check_reserved_m7.tcl`, pass-2 top |
+| Static IR drop | 3% (2.0% top, 1.0% per partition) | tile 0.42%, condition unit 1.40%, top 3.15% | pass-3 |
+| DRC, LVS, routing | clean | tile and condition unit clean; top 37 DRC markers, 2 LVS shorts, 803 router violations | pass-3 |
+| Reserved M7 tracks | no shape | no shape in the 7 bands | `scripts/check_reserved_m7.tcl`, pass-3 top |
 
 ## Use
 
