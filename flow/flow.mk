@@ -2,6 +2,10 @@ PSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PSE_ROOT)/build
 FLOW_THREADS ?= 7
+# The top's detailed route took 59 minutes at 7 threads (release-1.0-top) and is built after the partitions, when
+# the machine is free; its count is pinned as the others', so that its runs repeat.
+FLOW_THREADS_top ?= 12
+flow_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 
 # cells and threshold voltages
 FLOW_VT ?= LVT RVT
@@ -17,6 +21,7 @@ FLOW_MACROS_top :=
 FLOW_BLOCKS_top := tile condition
 # clock-tree scripts after the gates' delays, which the level's settings name in clock_balance_scripts
 FLOW_CLOCK_SCRIPTS_top := clock_leaves.tcl clock_balance.tcl
+FLOW_CLOCK_SCRIPTS_condition := clock_balance.tcl
 
 # sources, which a run may point elsewhere (FLOW_RTL_tile=...)
 FLOW_RTL ?= $(sort $(wildcard $(PSE_ROOT)/rtl/*.sv))
@@ -82,7 +87,7 @@ flow_inputs_groute = $(FLOW_SCRIPTS)/groute.tcl $(wildcard $(PSE_ROOT)/flow/$(1)
 flow_inputs_route = $(FLOW_SCRIPTS)/route.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/route.tcl)
 flow_inputs_eco = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/route.tcl $(PSE_ROOT)/flow/$(1)/eco.tcl)
 flow_inputs_final = $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/block_views.tcl
-flow_settings = $(FLOW_VT) | $(FLOW_DONT_USE) | $(FLOW_THREADS)
+flow_settings = $(FLOW_VT) | $(FLOW_DONT_USE) | $(call flow_threads,$(1))
 
 # views of a routed level, and those of the hardened blocks that a level instantiates
 flow_corners := slow typical fast
@@ -107,13 +112,13 @@ flow_environment = PSE_ROOT=$(PSE_ROOT) PSE_LEVEL=$(1) PSE_DESIGN=$(FLOW_DESIGN_
 
 # openroad in batch, with a fixed thread count so that runs repeat exactly
 flow_openroad = mkdir -p $(FLOW_BUILD)/$(1)/stages $(FLOW_BUILD)/$(1)/logs && start=$$(date +%s) && \
-  { env $(call flow_environment,$(1)) $(4) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+  { env $(call flow_environment,$(1)) $(4) openroad -exit -no_init -no_splash -threads $(call flow_threads,$(1)) \
     $(3) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/$(2).log; false; }; } && \
   echo "$(2) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/times.txt
 
 # one target of the stock flow, with this project's design and cell settings
 flow_orfs = start=$$(date +%s) && $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PSE_ROOT)/flow/$(1)/config.mk \
-  WORK_HOME=$(FLOW_BUILD)/$(1)/orfs NUM_CORES=$(FLOW_THREADS) PSE_ROOT=$(PSE_ROOT) \
+  WORK_HOME=$(FLOW_BUILD)/$(1)/orfs NUM_CORES=$(call flow_threads,$(1)) PSE_ROOT=$(PSE_ROOT) \
   PSE_RTL_FILES="$(FLOW_RTL_$(1))" ASAP7_USE_VT="$(FLOW_VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(2) > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/$(3).log; false; } && \
   echo "$(3) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/times.txt
@@ -153,7 +158,8 @@ $(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v: $(FLOW_BUILD)/$(1)/stamps/synth.
 $(foreach block,$(FLOW_BLOCKS_$(1)),
 $(FLOW_BUILD)/$(1)/blocks/$(FLOW_DESIGN_$(block)).lef: $(FLOW_BUILD)/$(block)/views/$(FLOW_DESIGN_$(block)).lef $(FLOW_SCRIPTS)/block_lef.tcl
 	@mkdir -p $$(@D)
-	@tclsh $(FLOW_SCRIPTS)/block_lef.tcl $(FLOW_BLOCK_TOP_LAYER) $$< $$@
+	@tclsh $(FLOW_SCRIPTS)/block_lef.tcl $(FLOW_BLOCK_TOP_LAYER) $$< $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
 )
 
 $(FLOW_BUILD)/$(1)/stages/$(FLOW_DB_floorplan).odb: $(FLOW_BUILD)/$(1)/stamps/floorplan.hash $(FLOW_BUILD)/$(1)/synth/$(FLOW_DESIGN_$(1)).v \
@@ -196,8 +202,8 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/stamps/gds.hash $(FLOW_BUILD)/$
 	  -rd def_file=$(FLOW_BUILD)/$(1)/final.def -rd wires=$(FLOW_BUILD)/$(1)/final.wires -rd top=$(FLOW_DESIGN_$(1)) \
 	  -rd gds="$(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds) $(call flow_block_gds,$(1))" \
 	  -rd out=$(FLOW_BUILD)/$(1)/final.new.gds -rd allow_empty='fake(ram|regfile).*' > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
-	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/gds.log; false; }
-	@mv $(FLOW_BUILD)/$(1)/final.new.gds $$@ && echo "gds $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/times.txt
+	  || { tail -n 20 $(FLOW_BUILD)/$(1)/logs/gds.log; false; } && \
+	mv $(FLOW_BUILD)/$(1)/final.new.gds $$@ && echo "gds $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/logs/times.txt
 
 # views of the routed level for the one above, one corner a session, from constraints without a driving cell
 $(FLOW_BUILD)/$(1)/stamps/views.hash: $(FLOW_BUILD)/$(1)/stamps/final.hash $(FLOW_SCRIPTS)/views.tcl FORCE

@@ -50,6 +50,11 @@ set scan_max_length 1000
 # hold repair ran out of buffers (RSZ-0060) after 5,177 of them at +11.8 ps with 20 ps of margin, most on scan
 # inputs, so it keeps 14 ps and leaves the routed misses to the ECO stage.
 set clock_rules_off 1
+# In the taller outline the tree builder's leaves spread from 235 to 330 ps at the slow corner (release-1.0-condition):
+# the worst setup path (u_pipeline d_source_q to rep_state) lost 69 ps to skew, and the reset synchronizer was clocked
+# 80 ps before the mean of the port registers. The unit's gates and leaves are therefore padded to its latest group
+# as the top's are (clock_balance.tcl).
+set clock_balance_scripts {clock_balance.tcl}
 set cts_cluster_diameter 20
 set setup_margin 40
 set hold_margin 14

@@ -73,5 +73,17 @@ set cts_cluster_diameter 20
 # within 12 ps of the mean to 93 ps (probe of the pass-4 placement).
 set clock_leaf_distance 12.0
 set clock_balance_scripts {clock_leaves.tcl clock_balance.tcl}
-# no repair on the routed top: its misses are far beyond what an incremental repair in the crowded channel can route
-set eco_repair 0
+# the routed top is repaired as the partitions are (flow/top/eco.tcl)
+set eco_repair 1
+
+# The placement's repair puts repeaters of the buses that cross the condition unit over the unit, where the
+# legalizer's default reach (500 sites or 27 um along the rows, 100 rows across them) found no free site for three
+# of them once the rows beside the unit were shortened (flow/top/macros.tcl; DPL-0036, trial runs of this pass), and
+# at 60 by 30 um for one, 58 um east of those rows and 36 um above channel 2. At the top it may move a cell 100 um
+# along the rows and 50 um across them.
+if {[info commands detailed_placement] ne "" && [info commands pse_detailed_placement] eq ""} {
+  rename detailed_placement pse_detailed_placement
+  proc detailed_placement {args} {
+    pse_detailed_placement -max_displacement {100 50} {*}$args
+  }
+}
