@@ -51,4 +51,5 @@ doc-images: place-tile place-condition place-top layout-tile layout-condition la
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/flat_timing.mk
+-include scripts/m7_tracks.mk
 -include flow/handoff.mk

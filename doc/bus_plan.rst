@@ -246,7 +246,15 @@ Buses
 
 Widths are those of the specification (Buses). "Crosses" names the partitions that a bus passes over on M7 between
 its two registers. Repeater counts of the routed top are given per stage in the stage table below (release run). The
-M7 tracks that each bus takes have not been counted on the routed database.
+M7 tracks were counted by ``make m7-tracks`` (``scripts/m7_tracks.tcl``) on the routed top of run release-1.0-top. A
+bus is taken as its named top-level nets together with every net joined to them through the top's buffers and
+inverters, and a branch that leads only to scan inputs or the top's ports is left out. A track is used by a bus
+over a partition when an M7 wire of one of the bus's nets lies on the track within the partition's bounding box,
+and each figure counts distinct tracks. The router also took M7 over partitions that "Crosses" does not name: the
+segment bus passes over the condition unit between channels 1 and 2, and the core reset reaches the APB slave's
+synchronizer in channel 4 over tile 3. The report (``build/m7_tracks/tracks.tsv``) also gives how many of the
+tracks a bus covers over the partition's whole height. That is all of them over the tiles, and all but a few over
+the condition unit, where some wires end inside the unit near its west edge.
 
 .. list-table:: Long buses
    :header-rows: 1
@@ -263,57 +271,57 @@ M7 tracks that each bus takes have not been counted on the routed database.
        station in channel 3
      - tile 1 (to station 0), tile 2 (to station 3)
      - in the stage table (release run)
-     - not counted
+     - 176 over tile 1, 123 over the condition unit, 176 over tile 2
    * - table bus
      - 80, broadcast
      - channel 2 to tile 2 direct, to tile 1 direct, to tile 0 through a station in channel 0, to tile 3 through a
        station in channel 3
      - condition unit (to tile 1), condition unit and tile 1 (to station 0), tile 2 (to station 3)
      - in the stage table (release run)
-     - not counted
+     - 80 over tile 1, 10 over the condition unit, 80 over tile 2
    * - table read-back
      - 33 per tile (valid, 32 data)
      - tiles 1 and 2 direct to channel 2, tiles 0 and 3 through their stations
      - as the table bus, northward
      - in the stage table (release run)
-     - not counted
+     - 33 over tile 1, 6 over the condition unit, 33 over tile 2
    * - word credits
      - 4 per tile
      - tiles 1 and 2 direct to channel 2, tiles 0 and 3 through their stations
      - as the table bus, northward
      - in the stage table (release run)
-     - not counted
+     - 4 over tile 1, 8 over the condition unit, 4 over tile 2
    * - fetch
      - 49 + valid, credit back
      - dispatcher's region to the condition unit's north edge through channel 1, no station
      - none
      - in the stage table (release run)
-     - not counted
+     - none
    * - reply and done
      - 12 + valid, 6 + valid
      - condition unit's north edge to the dispatcher's region through channel 1 (reply into the segment bus, done
        into the slot table), no station
      - none
      - in the stage table (release run)
-     - not counted
+     - none
    * - events
      - 64 + valid per tile, credit back
      - tiles 1 and 2 direct, tiles 0 and 3 through a station in channel 0 or 3
      - tile 1 (tile 0's events), tile 2 (tile 3's events)
      - in the stage table (release run)
-     - not counted
+     - 66 over tile 1, 66 over tile 2
    * - verdicts
      - 64 + valid, ready back
      - condition unit's south edge to the egress at the east end of channel 2, no station
      - none
      - in the stage table (release run)
-     - not counted
+     - none
    * - configuration
      - 41 + valid, 32 and status back
      - channel 2 to the condition unit's south edge, no station
      - none
      - in the stage table (release run)
-     - not counted
+     - none
    * - reset
      - 1 per partition
      - core reset register in channel 1, then one stage per partition in the channel beside it (tile 0 in channel 0,
@@ -321,7 +329,15 @@ M7 tracks that each bus takes have not been counted on the routed database.
        the dispatcher's region
      - tile 1 (to stage 0), condition unit and tile 2 (to stage 3)
      - in the stage table (release run)
-     - not counted
+     - 1 over tile 1, 1 over the condition unit, 1 over tile 2, 1 over tile 3
+   * - all nets of the top
+     -
+     - the buses above, the APB crossing, scan lines and clock
+     -
+     -
+     - 384 over tile 1, 178 over the condition unit, 509 over tile 2, 150 over tile 3 (the APB crossing 86 over
+       each of tiles 2 and 3), none over tile 0, against 1,903 tracks left for signals over a tile and 1,490 over
+       the condition unit
 
 The longest single-cycle hops are those that cross a whole partition: the segment bus from the dispatcher's region to
 station 0 over tile 1 and to station 3 over tile 2, the table bus and read-back between channel 2 and station 0
@@ -577,6 +593,7 @@ part.
 What is not measured yet
 ------------------------
 
-* M7 tracks used by each bus: the budget above is computed from the settings, not counted on the routed database.
-  The reserved bands themselves are clear: the project's check of the release GDS found no M7 shape and no V6 or V7
-  cut in the 7 bands (16,382 M7 shapes and 485,297 cuts read, ``scripts/check_reserved_m7.py``).
+* M7 tracks used in each gap: the counts above are of distinct tracks over each partition, and how full each
+  20-um gap is has not been counted. The reserved bands themselves are clear: the project's check of the release
+  GDS found no M7 shape and no V6 or V7 cut in the 7 bands (16,382 M7 shapes and 485,297 cuts read,
+  ``scripts/check_reserved_m7.py``).
