@@ -2,9 +2,6 @@ PSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PSE_ROOT)/build
 FLOW_THREADS ?= 7
-# The top's detailed route took 59 minutes at 7 threads (release-1.0-top) and is built after the partitions, when
-# the machine is free; its count is pinned as the others', so that its runs repeat.
-FLOW_THREADS_top ?= 12
 flow_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 
 # cells and threshold voltages

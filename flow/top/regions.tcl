@@ -1,12 +1,13 @@
 # Each unit of the top is placed in its own area: the stations for tile 0 in channel 0, the dispatcher with its slot
 # table, the core reset synchronizer and the hub's reset station in the region west of the condition unit, beside
-# the ingress pins and between the west ends of channels 1 and 2, the other reset stations in channel 1, the
-# register block in channel 2, egress at the east end of channel 2 beside its pins, the stations for tile 3 in
-# channel 3 and the APB slave in channel 4. The lane scheduler joins the dispatcher: placed in channel 2 up to
-# release 1.0, its 2,270 cells filled the channel's 50 um next to the region, where the 29 shorts of the routed top
-# lay between its wires, the register block's and the rails' via stacks, and its alloc_q drove the slot table's
-# clock-gate enables across the region's edge (the worst setup path, -31.1 ps; run release-1.0-top). Each region is
-# one rectangle, because the global placer bounds a region by its outline and would otherwise spread cells over the
+# the ingress pins and between the west ends of channels 1 and 2, the other reset stations in channel 1, egress at
+# the east end of channel 2 beside its pins, the stations for tile 3 in channel 3 and the APB slave in channel 4. The
+# lane scheduler and the register block join the dispatcher. In channel 2 up to release 1.0, they filled its 50 um
+# next to the region, where the 29 shorts of the routed top lay between their wires and the rails' via stacks, and
+# the lane scheduler's alloc_q drove the slot table's clock-gate enables across the region's edge (the worst setup
+# path, -31.1 ps; run release-1.0-top). With the lane scheduler alone moved, the register block's control outputs
+# into it became the worst paths at global route (-124 ps after repair, trial run of this pass). Each region is one
+# rectangle, because the global placer bounds a region by its outline and would otherwise spread cells over the
 # blocks. The regions guide global placement only and are removed after it.
 
 set bottoms {}
@@ -41,7 +42,7 @@ set unit_of {
   u_core_reset dispatcher
   u_dispatcher dispatcher
   u_dispatcher/u_lanes dispatcher
-  u_regs channel2
+  u_regs dispatcher
   g_tile_reset[2] channel2
   u_egress egress
   g_hop[3] channel3
