@@ -253,7 +253,12 @@ release-1.0-tile, -condition and -top (layout at bf69f5c) with four threads. The
 
 Every bus stage and every path between levels meets setup at both corners. The misses lie inside the top (setup
 -23.2 ps, hold -38.6 ps at SS) and inside the condition unit (setup -21.8 ps), and one path from a partition to the
-top misses hold by 15.2 ps at FF (the events of tile 3 into station 3). Inside the tiles hold is 0.1 to 0.2 ps at FF,
+top misses hold by 15.2 ps at FF (the events of tile 3 into station 3). The hold miss inside the top is the top's own
+sign-off miss at the ingress ports (``ing_tuser[40]`` to ``u_dispatcher/skid_q[329]``, -8.4 ps) read against the
+flat port reference: the register nearest the mean arrival of the whole engine places the input delay at 633.8 ps,
+where the top's sign-off, which counts the top's registers only, places it at 663.9 ps, and the 30.1 ps between the
+two is the difference between -38.6 and -8.4 ps (``func_slow/paths.txt`` of the release run and the top's sign-off
+``hold.rpt`` at SS). Inside the tiles hold is 0.1 to 0.2 ps at FF,
 a few ps below the tile's own sign-off (+1.9 ps), as the hold of a block in flat timing is expected to be. In the
 budget split of the functional sessions the four stages between two partitions use 127 to 200 ps of the top's 230 ps,
 and one part is over its budget: the configuration bus into the condition unit uses 740.4 of its 720 ps inside (stage
@@ -428,7 +433,8 @@ Limitations
 
 * The mean clock arrival that places the port budgets counts every register of the flat design, the memories'
   clock pins included. The sign-off run of a level counts only that level's registers, so the budgets of the two
-  differ slightly.
+  differ. At the top's ports the flat reference came 30.1 ps ahead of the top's own in the release run, which moves
+  every port path's setup and hold slack by that amount.
 * ASAP7 has one extraction rule set, so both corners use the same parasitics.
 * The memories have a typical view only, so every figure on a path through a memory is an estimate.
 * Repeaters are counted from the top's routed netlist along the worst path to each endpoint of a stage, so a
