@@ -252,8 +252,39 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
      - 0
      - 41 router, 0 deck markers
      - 4,454 of cells; 27,061 placed
+   * - pass-5e
+     - 40b8f8c
+     - top
+     - global route (lane scheduler in the region), stopped
+     - -124.2
+     - -5,199
+     - not kept
+     - 72
+     - not run
+     - region 12,155 cells
+   * - pass-5f
+     - 39e6fd6 with both units in channel 2
+     - top
+     - global route before repair, stopped
+     - -119.8
+     - not kept
+     - -41.7 ps
+     - 57
+     - not run
+     - region 9,858 cells, channel 2 5,087
+   * - pass-5
+     - 40b8f8c
+     - condition
+     - sign-off (make layout-condition, routed repair one round): SIGNOFF OPEN (slack, clocks)
+     - -3.7
+     - -3.7
+     - +7.6 ps at FF
+     - 0
+     - 0 router, 0 deck markers
+     - 4,112, 54.7%
 
 Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off), pass-2.rst
 (the condition unit routed and signed off, the top routed over the blocks on M7), pass-3.rst (the tile signed off,
 the condition unit routed clean, the top on the new block views), pass-4.rst (the hub redesigned, the partitions on
-derived budgets, the top on a padded register tree).
+derived budgets, the top on a padded register tree), pass-5.rst (the condition unit's tree padded, the top's
+channel 2 emptied into the dispatcher's region, routed repair at the top).
