@@ -246,7 +246,10 @@ Buses
 
 Widths are those of the specification (Buses). "Crosses" names the partitions that a bus passes over on M7 between
 its two registers. Repeater counts of the routed top are given per stage in the stage table below (release run). The
-M7 tracks were counted by ``make m7-tracks`` (``scripts/m7_tracks.tcl``) on the routed top of run release-1.0-top. A
+M7 tracks were counted by ``make m7-tracks`` (``scripts/m7_tracks.tcl``) on the routed top of run pass-5-top, where
+the register block stands in the dispatcher's region, so that the table bus, its read-back and the word credits
+leave the region through the gaps west of the condition unit (in release-1.0-top, with the block in channel 2, they
+took 10, 6 and 8 tracks over the unit and the segment bus 123, against 3, 0, 0 and 85 in pass-5-top). A
 bus is taken as its named top-level nets together with every net joined to them through the top's buffers and
 inverters, and a branch that leads only to scan inputs or the top's ports is left out. A track is used by a bus
 over a partition when an M7 wire of one of the bus's nets lies on the track within the partition's bounding box,
@@ -271,30 +274,30 @@ the condition unit, where some wires end inside the unit near its west edge.
        station in channel 3
      - tile 1 (to station 0), tile 2 (to station 3)
      - in the stage table (release run)
-     - 176 over tile 1, 123 over the condition unit, 176 over tile 2
+     - 176 over tile 1, 85 over the condition unit, 176 over tile 2
    * - table bus
      - 80, broadcast
-     - channel 2 to tile 2 direct, to tile 1 direct, to tile 0 through a station in channel 0, to tile 3 through a
-       station in channel 3
-     - condition unit (to tile 1), condition unit and tile 1 (to station 0), tile 2 (to station 3)
+     - dispatcher's region (register block, channel 2 up to release 1.0) to tile 2 direct, to tile 1 direct, to
+       tile 0 through a station in channel 0, to tile 3 through a station in channel 3
+     - tile 1 (to station 0), tile 2 (to station 3); the condition unit as well up to release 1.0
      - in the stage table (release run)
-     - 80 over tile 1, 10 over the condition unit, 80 over tile 2
+     - 80 over tile 1, 3 over the condition unit, 80 over tile 2
    * - table read-back
      - 33 per tile (valid, 32 data)
-     - tiles 1 and 2 direct to channel 2, tiles 0 and 3 through their stations
+     - tiles 1 and 2 direct to the register block, tiles 0 and 3 through their stations
      - as the table bus, northward
      - in the stage table (release run)
-     - 33 over tile 1, 6 over the condition unit, 33 over tile 2
+     - 33 over tile 1, 34 over tile 2
    * - word credits
      - 4 per tile
-     - tiles 1 and 2 direct to channel 2, tiles 0 and 3 through their stations
+     - tiles 1 and 2 direct to the register block, tiles 0 and 3 through their stations
      - as the table bus, northward
      - in the stage table (release run)
-     - 4 over tile 1, 8 over the condition unit, 4 over tile 2
+     - 4 over tile 1, 4 over tile 2
    * - fetch
      - 49 + valid, credit back
      - dispatcher's region to the condition unit's north edge through channel 1, no station
-     - none
+     - 1 over the condition unit
      - in the stage table (release run)
      - none
    * - reply and done
@@ -309,7 +312,7 @@ the condition unit, where some wires end inside the unit near its west edge.
      - tiles 1 and 2 direct, tiles 0 and 3 through a station in channel 0 or 3
      - tile 1 (tile 0's events), tile 2 (tile 3's events)
      - in the stage table (release run)
-     - 66 over tile 1, 66 over tile 2
+     - 66 over tile 1, 65 over tile 2
    * - verdicts
      - 64 + valid, ready back
      - condition unit's south edge to the egress at the east end of channel 2, no station
@@ -335,8 +338,8 @@ the condition unit, where some wires end inside the unit near its west edge.
      - the buses above, the APB crossing, scan lines and clock
      -
      -
-     - 384 over tile 1, 178 over the condition unit, 509 over tile 2, 150 over tile 3 (the APB crossing 86 over
-       each of tiles 2 and 3), none over tile 0, against 1,903 tracks left for signals over a tile and 1,490 over
+     - 382 over tile 1, 119 over the condition unit, 507 over tile 2, 150 over tile 3 (the APB crossing 84 over
+       tile 2 and 86 over tile 3), none over tile 0, against 1,903 tracks left for signals over a tile and 1,490 over
        the condition unit
 
 The longest single-cycle hops are those that cross a whole partition: the segment bus from the dispatcher's region to

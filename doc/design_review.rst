@@ -414,3 +414,62 @@ The following was checked and found sound for this hub.
 Not checked: routed timing and router violations of the new hub, the flat timing of the bus stages, and the IR and
 port skew figures of a sign-off run, since none has run on this hub. The track and length figures above are
 computed from the settings, not counted on a routed database.
+
+Closure findings of release 1.0
+-------------------------------
+
+The release run's records, reports and pictures gave the following findings. Each has a fix in pass-5 (run record
+pass-5) and a status from that pass's sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 40 30
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Status and run
+   * - R1
+     - The condition unit's tree is not padded to one latency: its worst setup path lost 69 ps to skew and its reset
+       synchronizer was clocked 80 ps before the port registers' mean.
+     - high
+     - ``clock_balance.tcl`` after ``clock_gates.tcl`` at the condition unit (40b8f8c), 214 delay buffers.
+     - setup -3.7 ps on 1 endpoint (was -21.8 on 14), port skew 57.8 ps on 3 registers (was 80.0 on 53), but clock
+       slew 61.8 ps on 2 pins behind the configuration entries' gates (pass-5-condition)
+   * - R2
+     - The review of the pass-4 hub took every cell of the dispatcher's region to be within 8 um of a strap pair, but
+       its rows beside the condition unit ran 11 um past the pair at 37.7 to 39.4 um, under the reserved band, with
+       nothing feeding them from the east: 15.8 mV (2.26%) at their ends.
+     - high
+     - The rows beside the condition unit end in the middle of the band, x = 45 um (40b8f8c), and the legalizer's
+       reach at the top is 100 x 50 um for the repeaters over the unit.
+     - fixed: the top's drop is 1.32% on VSS, now at tile 0's centre (pass-5-top)
+   * - R3
+     - Channel 2 held the lane scheduler and the register block in its 50 um next to the dispatcher's region, where
+       the routed top's 29 shorts and its LVS short lay, and the worst setup path crossed the region's edge.
+     - high
+     - Both units placed in the dispatcher's region (39e6fd6).
+     - not fixed: channel 2 is clear, but the region's north-east part (x = 30 to 45 um, y = 370 to 420 um) is
+       filled to 92.6% of its area, and 240 of the 278 routed violations, the 12 DRC markers and the worst setup
+       paths (-154.0 ps) now lie there (pass-5-top); the region's placement density is the next fix
+   * - R4
+     - The top had no routed repair.
+     - medium
+     - ``eco_repair 1`` with ``flow/top/eco.tcl`` (40b8f8c).
+     - ran: one round of 243 new, resized or moved cells and 274 rerouted nets; hold met at every corner in
+       sign-off (was -8.4 ps), router violations 397 to 274, but setup in the flow's timing fell from -52.9 to
+       -145.2 ps after the reroute (pass-5-top)
+   * - R5
+     - Flat timing read the top's hold at the ingress ports 30 ps worse than the top's own sign-off, and the cause
+       was listed as not traced.
+     - low
+     - None needed in the design: the flat run's port reference, the register nearest the mean arrival of the whole
+       engine, stands 30.1 ps ahead of the top's own. The flat timing document now says so.
+     - explained (release-1.0 flat timing and top sign-off reports)
+   * - R6
+     - A new checkout rewrote the router's copies of the blocks' LEF views, and the top ran again from its floorplan
+       with no input changed.
+     - low
+     - The copies are rewritten only when their content changes (40b8f8c).
+     - fixed in the flow

@@ -77,3 +77,117 @@ Each trial ran from the floorplan on the condition unit of release 1.0 and stopp
      - as e, with the lane scheduler and the register block in channel 2 as in release 1.0
      - global route: 57 of overflow, setup -119.8 ps and hold -41.7 ps before repair; stopped during its repair,
        since pass-5-top (both units in the region) read better
+
+The condition unit
+------------------
+
+The condition unit ran from its floorplan with the padded tree: ``clock_balance.tcl`` added 214 delay buffers and
+left the register groups within 350.4 to 386.5 ps at the placement estimate. Hold repair added 2,344 buffers after
+the tree, 742 at global route and 208 in the routed round (5,177 after the tree in release 1.0). The route ended at
+0 violations with setup at -5.1 ps and hold at -20.4 ps in the flow's timing; one repair round (211 new or resized
+cells, 160 nets rerouted) took them to +9.5 and -5.4 ps. Sign-off (run pass-5-condition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1.0-condition
+     - pass-5-condition
+   * - Setup WNS, func, SS
+     - -21.8 ps on 14 endpoints
+     - -3.7 ps on 1 endpoint (``cfg_addr[6]`` to ``u_config.cfg_rdata[9]``)
+   * - Hold WNS, FF
+     - +4.9 ps
+     - +7.6 ps
+   * - Port skew
+     - 80.0 ps at SS on 53 registers
+     - 57.8 ps at SS on 3 registers (``u_config.g_entry[0].entry_q[10]`` at 404.8 ps, mean 347.1 ps)
+   * - Clock slew
+     - 36.1 ps
+     - 61.8 ps at TT on 2 pins (``u_config.g_entry[24].entry_q[0]``)
+   * - IR, DRC, LVS, router
+     - 0.35%, clean, clean, 0
+     - 0.34%, clean, clean, 0
+   * - Cell area, utilization
+     - 4,074 um2, 54.5%
+     - 4,112 um2, 54.7%
+
+The port registers that are still late and the two pins over the slew limit lie behind the configuration entries'
+clock gates. Under each gate the tree builder made two levels of BUFx8 for a handful of registers, and routed, these
+subtrees are slower than the placement estimate to which the tree was padded (``u_config.g_entry[0]``: 74 ps from
+the gate's output to its registers at SS). A pass that pads the tree with the routed wires, or a clock ECO on the
+routed unit, is the next step; it was not run, since any change to the unit reruns the top.
+
+The top
+-------
+
+The top ran from its floorplan on the pass-5 condition unit, with the lane scheduler and the register block in the
+dispatcher's region. The first global route had 185 of overflow, all at the condition unit's west edge (x = 51.3 to
+52.4 um), where nets stepped onto M7 inside the unit's M6 blockage; repair at global route left setup at -33.4 ps
+and hold at -5.8 ps. Routing was started on that result, since the overflow stood in one column and timing was
+within reach of the routed repair. The router ended at 397 violations after 12 passes (release 1.0: 49), the routed
+timing read -52.9 ps of setup and -29.8 ps of hold, and the routed repair round (243 new, resized or moved cells,
+274 nets rerouted, 158 hold buffers) left 274 router violations, hold met and setup at -145.2 ps. Sign-off (run
+pass-5-top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1.0-top
+     - pass-5-top
+   * - Setup WNS, func, SS
+     - -31.1 ps on 110 endpoints
+     - -154.0 ps on 407 endpoints (``ing_tuser[7]`` to ``u_dispatcher/entry_match_q[19]``), -16.29 ns in all
+   * - Hold WNS
+     - -8.4 ps at SS, -7.6 ps at FF
+     - met: +17.3 ps at SS, +3.4 ps at FF
+   * - Slew
+     - 49 pins, worst 0.425 ns
+     - 15 pins at SS (worst 0.410 ns), 1 at TT, 19 at FF (limit 0.32 ns)
+   * - Port skew; clock slew
+     - 58.2 ps at FF; 60.8 ps on 3 pins
+     - 44.9 ps (passes); 64.1 ps on 7 pins
+   * - Router violations, DRC, LVS
+     - 41, 0 judged markers, 1 short
+     - 278 (177 shorts), 12 judged markers, 13 shorts
+   * - IR drop
+     - 2.26% at the dispatcher's region's east edge
+     - 1.32%, at tile 0's centre (passes)
+   * - Cell area, placed cells, power at TT
+     - 4,454 um2, 27,061, 233.4 mW
+     - 4,378 um2, 26,293, 234.0 mW
+
+Two of the release's misses are cured at their cause: the IR drop (the region's rows no longer run past the last
+strap) and the hold at the ports, which the routed repair now mends. Channel 2 is clear, but the lane scheduler and
+the register block filled the region's north-east part, between the slot table, channel 1 and the condition unit's
+fetch and reply pins, to 92.6% of its area (x = 30 to 45 um, y = 370 to 420 um, against 55.4% in release 1.0). 240 of
+the 278 router violations, the 12 DRC markers and the slot table's match paths lie there, and the routed repair's
+reroute lengthened those paths by another 92 ps in the flow's timing. The region's density, not its size, is the
+next fix: a density limit on the region's north-east part, or the register block in channel 1 next to the region.
+
+The sign-off run's verdict is FAIL, on the ``top:ir`` pending row, under which nothing failed any more, and on the
+DRC check, which had no row. Both rows were corrected after the run, and the run was not repeated.
+
+Probes
+------
+
+* Clock tree with ``-distance_between_buffers 40`` at the top (clock-tree stage only, release placement): the port
+  registers' spread at the placement estimate went from 12.8 to 10.6 ps at FF and from 22.8 to 17.9 ps at SS, with
+  362 padding buffers in place of 419. Not taken, since the gain was small against the routed spread.
+* Egress port skew of release-1.0-top at FF: the egress registers' clock came through a 174-um net from the
+  dispatcher's region to a BUFx24 in channel 2, whose wire delay (89.5 ps at FF) does not scale with the corner, while
+  the padding buffers of the other groups do.
+
+What failed, and what was not run or not checked
+------------------------------------------------
+
+* The condition unit and the top are not signed off (above). The top routes worse than release 1.0.
+* The top's sign-off was not repeated after its pending rows were corrected.
+* Flat timing of pass-5: see the flat timing document.
+* The own checks ran on the pass-5 databases: scan shift through all 32 chains, the four-state reset check, the SLVT
+  share and the reserved-band check pass; utilization fails at the condition unit (54.7%). A first scan run read the
+  chain lists of another build folder and failed on 6 chains; run again with the chain lists of these databases, it
+  passed.
+* ``make signoff`` as one command from a clean clone was not run for pass-5; the levels were built and signed off
+  one at a time, as listed above.

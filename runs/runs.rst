@@ -283,6 +283,16 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
      - 0 router, 0 deck markers
      - 4,112, 54.7%
 
+   * - pass-5
+     - 39e6fd6
+     - top
+     - sign-off (make layout-top, routed in 12 passes, one routed repair round, GDS): SIGNOFF FAIL on the stale top:ir row and on DRC without a row
+     - -154.0
+     - -16,290
+     - +3.4 ps at FF
+     - 185 at the first global route, at the condition unit's west edge
+     - 278 router, 12 deck markers
+     - 4,378 of cells; 26,293 placed
 Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off), pass-2.rst
 (the condition unit routed and signed off, the top routed over the blocks on M7), pass-3.rst (the tile signed off,
 the condition unit routed clean, the top on the new block views), pass-4.rst (the hub redesigned, the partitions on

@@ -28,9 +28,9 @@ set dbu [$block getDbUnitsPerMicron]
 # buses: name, top-level net names (regexp, without escapes), partitions crossed between the bus's registers
 set buses {
   {segment bus} {^(tile_)?seg_bus\[} {u_tile1 u_tile2}
-  {table bus} {^(tile_)?tbl_bus\[} {u_tile1 u_condition u_tile2}
-  {table read-back} {^(tile_)?tbl_r(valid|data)\[} {u_tile1 u_condition u_tile2}
-  {word credits} {^(tile_)?seg_credit\[} {u_tile1 u_condition u_tile2}
+  {table bus} {^(tile_)?tbl_bus\[} {u_tile1 u_tile2}
+  {table read-back} {^(tile_)?tbl_r(valid|data)\[} {u_tile1 u_tile2}
+  {word credits} {^(tile_)?seg_credit\[} {u_tile1 u_tile2}
   {fetch} {^fch_} {}
   {reply and done} {^rep_} {}
   {events} {^(tile_)?evt_(valid|data|credit)\[} {u_tile1 u_tile2}

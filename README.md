@@ -8,17 +8,21 @@ and response signature matches per flow before it sends verdicts on a 64-bit AXI
 
 <img src="doc/images/engine.png" alt="routed engine" width="160" align="right">
 
-The picture shows the routed top of the release run: from the north tile 0, tile 1, the condition unit against the
-east edge with the dispatcher's region west of it, tile 2 and tile 3, with the channels between them. Only the top's
-own cells and its wires on M4 to M7 are drawn.
+The picture shows the routed top of pass-5: from the north tile 0, tile 1, the condition unit against the east edge
+with the dispatcher's region west of it, tile 2 and tile 3, with the channels between them. Only the top's own cells
+and its wires on M4 to M7 are drawn.
 
-**Release 1.0 (commit ac12c84) is not signed off as a whole.** The tile signs off (SIGNOFF PASS). The
-condition unit and the top do not, and every item that fails stands in `signoff/pending` with its figure and cause;
-the table below and `runs/pass-4.rst` give them. RTL is frozen at commit fd355a7, and RTL changes since are fixes of
-faults that a run has shown. The outline changed once after freeze, in pass-4: the condition unit is 159.408 x
-118.8 um (was 186.624 x 101.52 um at the same area), so that the dispatcher gets a region of 50.544 um beside it, and
-the die is 209.952 x 713.88 um (149,881 um2, 2.5% over the goal of 146,253 um2, listed as pending). The
-specification's floorplan gives the reason.
+**The design is not signed off as a whole.** The tile signs off (SIGNOFF PASS). The condition unit and the top do
+not, and every item that fails stands in `signoff/pending` with its figure and cause. Release 1.0 (commit ac12c84,
+`runs/pass-4.rst`) is the last release. Pass-5 (`runs/pass-5.rst`, main at the commit named in `runs/runs.rst`)
+brought the condition unit close (setup -3.7 ps on one endpoint, port skew 57.8 ps on three registers, clock slew
+61.8 ps on two pins) and cured the top's IR drop and hold, but its top routes worse than release 1.0's: moving the
+lane scheduler and the register block into the dispatcher's region packed the region's north-east part to 92.6%,
+where the router's shorts and the setup misses now lie. RTL is frozen at commit fd355a7, and RTL changes since are
+fixes of faults that a run has shown. The outline changed once after freeze, in pass-4: the condition unit is
+159.408 x 118.8 um (was 186.624 x 101.52 um at the same area), so that the dispatcher gets a region of 50.544 um
+beside it, and the die is 209.952 x 713.88 um (149,881 um2, 2.5% over the goal of 146,253 um2, listed as pending).
+The specification's floorplan gives the reason.
 
 The top's router reads copies of the blocks' LEF views without their M6 obstruction, with an M6 routing blockage
 over each block instead (`flow/scripts/block_lef.tcl`), because the global router otherwise takes M7 above a block
@@ -27,34 +31,33 @@ as blocked. The final stage reads the routed top back from its DEF with the bloc
 
 ## Targets and results
 
-The release run is `make signoff SIGNOFF_FLAGS=--record` in a clean clone whose build folder held the stages of
-earlier commits with the same inputs. It built the top at bf69f5c, and its sign-off runs read ac12c84, which changed
-no flow input (runs release-1.0-tile, -condition and -top, `runs/runs.rst`, `runs/signoff.csv`). The pass-4 runs of
-the table were made on the same databases before it: release-1.0-tile gave SIGNOFF PASS and release-1.0-condition
-SIGNOFF OPEN with the figures of pass-4-condition. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps
-setup and 10 ps hold uncertainty and the SRAMs' 10% typical-view derate, on the routed database with extracted
-parasitics. Power and figures that rest on the abstract SRAM models are estimates.
+The figures are those of the pass-5 sign-off runs (`signoff run signoff/<level>.toml --record`), on the databases
+that `make layout-<level>` built from the flow of commit 39e6fd6; `runs/signoff.csv` holds their recorded figures.
+The tile's database and sign-off are those of release 1.0, since none of its inputs changed. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup and 10 ps hold uncertainty and the SRAMs' 10% typical-view
+derate, on the routed database with extracted parasitics. Power and figures that rest on the abstract SRAM models
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +8.3 ps, hold +1.9 ps at FF, IR 0.42%, port skew 30.2 ps | pass-4-tile, release-1.0-tile |
-| Sign-off, condition unit | SIGNOFF PASS | SIGNOFF OPEN: setup -21.8 ps (14 endpoints), port skew 80.0 ps; hold +4.9 ps at FF, IR 0.35%, DRC and LVS clean | pass-4-condition, release-1.0-condition |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN (a second run on the release database, after the stale DRC row was removed; the release run's own verdict was FAIL on that row only): setup -31.1 ps (110 endpoints), hold -8.4 ps, slew on 49 pins, 29 shorts at the condition unit's south-west corner, IR 2.26%, port skew 58.2 ps at FF, clock slew 60.8 ps on 3 pins, die 2.5% over its goal | release-1.0-top |
+| Sign-off, condition unit | SIGNOFF PASS | SIGNOFF OPEN: setup -3.7 ps (1 endpoint), port skew 57.8 ps at SS on 3 registers, clock slew 61.8 ps on 2 pins; hold +7.6 ps at FF, IR 0.34%, DRC and LVS clean | pass-5-condition |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (on the stale `top:ir` row, IR now passing, and on 12 DRC markers without a row; both rows corrected after the run, which was not repeated): setup -154.0 ps (407 endpoints), hold +3.4 ps at FF, slew on 15 pins at SS, clock slew 64.1 ps on 7 pins, port skew 44.9 ps, 278 router violations and 13 LVS shorts in the dispatcher's region, IR 1.32%, die 2.5% over its goal | pass-5-top |
 | Header to first lookup, no competing traffic | at most 14 cycles | 9 (worst lane, tiles 0 and 3) | bench `+test=latency` in pass-4-tile |
 | Accept to verdict, request already matched | at most 13 cycles | 9 (worst lane) | bench `+test=latency` in pass-4-tile |
 | Throughput on the stated workload | at least 15.2 bytes per cycle (95% of 16 lanes) | 15.717 bytes per cycle (16 lanes) | bench `+test=workload` in pass-4-tile |
 | Cells | about 126,000 | 151,181 after synthesis (4 x 27,513 tile, 21,532 condition unit, 19,597 top) | pass-4 synthesis, bf69f5c |
 | SLVT share | at most 28% | 0% (the flow uses LVT and RVT only) | flow settings; `scripts/check_slvt.tcl` in the release run |
-| Utilization | 54% tiles, 52% condition unit | tile 54.3%, condition unit 54.5%, routed | pass-4-tile, pass-4-condition |
+| Utilization | 54% tiles, 52% condition unit | tile 54.3%, condition unit 54.7%, routed | release-1.0-tile, pass-5-condition |
 | Top channels | at most 12 um | 11.88 um; the dispatcher's region beside the condition unit (50.544 um) is an edge region | floorplan settings, d134139 |
 | Die area (goal) | 146,253 um2 top, 28,117 tile, 18,947 condition unit | 149,881 (pending), 28,117, 18,938 | pass-4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 17 of 20, condition unit 28 of 30 and 17 of 20 | sign-off `mutants`, pass-4-tile, pass-4-condition |
 | Coverage | 90% lines and branches | tile 100% and 99.3%, condition unit 99.1% and 98.8% | sign-off `coverage`, pass-4-tile, pass-4-condition |
-| Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.35%, top 2.26% on VSS (at the dispatcher's region, x = 49.6 um) | release-1.0 |
-| DRC, LVS, routing | clean | tile and condition unit clean; top 0 judged DRC markers, 1 LVS short, 41 router violations and 29 shorts at the condition unit's south-west corner | release-1.0 |
-| Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the handed-over GDS (16,382 M7 shapes, 485,297 cuts read) | `scripts/check_reserved_m7.py`, release-1.0 |
+| Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.34%, top 1.32% on VSS (at tile 0's centre) | release-1.0-tile, pass-5 |
+| DRC, LVS, routing | clean | tile and condition unit clean; top 12 judged DRC markers, 13 LVS shorts, 278 router violations, all but a few at x = 30 to 41 um, y = 380 to 420 um | pass-5 |
+| Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the top's GDS (19,939 M7 shapes, 487,069 cuts read); M7 tracks of each bus counted in the bus plan | `scripts/check_reserved_m7.py`, `make m7-tracks`, pass-5-top |
 | Flat timing through both levels | no violating endpoint | FAIL: setup -31.1 ps (62 endpoints) and hold -38.6 ps (211) at SS, hold -15.2 ps at FF; every bus stage meets setup, one misses hold at FF by 15.2 ps; the misses lie inside the top and the condition unit | `make flat-timing`, release-1.0 |
-| Own checks | pass | scan shift through all 32 chains, four-state reset check and SLVT share pass at every level; utilization fails at the condition unit (54.5% against 50 to 54%) | release-1.0 |
+| Own checks | pass | scan shift through all 32 chains, four-state reset check and SLVT share pass at every level; utilization fails at the condition unit (54.7% against 50 to 54%) | pass-5 |
 
 ## Use
 
@@ -64,7 +67,7 @@ tile to its floorplan and scan targets, and runs the sign-off tool's early check
 
 | target | what it does |
 |---|---|
-| `make ci` | the checks above, 13.5 minutes on this machine (clean clone, empty build folder, at 500fef3) |
+| `make ci` | the checks above, 13.5 minutes on this machine (clean clone, empty build folder, at 500fef3), 15.0 minutes at 868eabc while a layout run shared the machine |
 | `make place-<level>` | synthesis, floorplan, grid, scan and placement of one level (tile, condition or top) |
 | `make layout-<level>` | the level through clock tree, repair, routing, fill and GDS, with its views for the top and its picture |
 | `make signoff` | every level from committed files to GDS, the sign-off command at every level, flat timing and the own checks; outside CI (the release run took 2 h 44 min from a build folder that held the partitions: the top's layout, three sign-off runs, flat timing and the own checks) |
