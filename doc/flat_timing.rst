@@ -225,6 +225,52 @@ of one port. Such a net carries a constant and no timing. Any other unannotated 
 Results
 -------
 
+Run pass-5-flat, ``make flat-timing`` with four threads, read the sign-off outputs of runs release-1.0-tile,
+pass-5-condition and pass-5-top. The head of its report, ``build/flat_timing/summary.txt``, is copied here unchanged
+(ps).
+
+::
+
+    mode   corner  setup WNS    setup TNS setup viol   hold WNS     hold TNS  hold viol
+    -----------------------------------------------------------------------------------
+    func   slow       -144.6     -12534.0        219       -9.4        -50.7         12
+    func   fast        125.7          0.0          0      -10.8       -135.8         44
+    shift  slow        432.5          0.0          0       -9.4        -50.7         12
+    shift  fast        650.0          0.0          0      -10.8       -135.8         44
+
+::
+
+    worst slack (ps) by level   func slow setup    func slow hold   func fast setup    func fast hold  shift slow setup   shift slow hold  shift fast setup   shift fast hold
+    -------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+    top to partitions                      21.6              -9.4             390.5             -10.8            5335.1              -9.4            5603.1             -10.8
+    partitions to top                     -32.6              63.9             409.7              10.3            8967.4              63.9            9409.7              10.3
+    tiles to condition unit               311.9             232.3             565.4             118.6            9311.9             232.3            9565.4             118.6
+    condition unit to tiles               305.1             304.3             552.2             168.2            9305.1             304.3            9552.2             168.2
+    inside top                           -144.6               8.4             125.7               2.5             432.5              23.7             650.0               5.3
+    inside u_tile0                          8.3              10.6             439.7               0.1            9013.9              26.7            9490.2               6.9
+    inside u_tile1                          8.3              19.9             439.7               6.4            9013.9              26.7            9490.2               6.9
+    inside u_tile2                          8.3              13.6             439.7               2.6            9013.9              26.7            9490.2               6.9
+    inside u_tile3                          8.3              18.1             439.7               6.4            9013.9              26.7            9490.2               6.9
+    inside u_condition                      9.5              26.1             384.8               7.6            9009.5              37.3            9384.8              11.4
+    
+
+The stages that miss, from the same report:
+
+::
+
+    bus stage slack (ps)                           func slow setup    func slow hold   func fast setup    func fast hold  repeaters
+    -------------------------------------------------------------------------------------------------------------------------------
+    segment bus, station 0 to tile 0                         550.3               7.2             760.8              -3.7     263/23
+    segment bus, station 3 to tile 3                         576.9              -9.4             764.1             -10.8     207/20
+    table read-back, tile 1 to registers                     -32.6             322.5             409.7             162.1      21/19
+
+Inside the condition unit the flat setup slack is +9.5 ps against -3.7 ps in its own sign-off, whose worst path
+starts at a configuration input, which flat timing times from the top's register and not from the unit's input
+budget. Inside the top the flat setup miss is that of its own sign-off (the slot
+table's match paths, -144.6 ps here, -154.0 ps there). The table read-back from tile 1 now ends at the register
+block in the dispatcher's region and misses setup by 32.6 ps, and the segment bus from stations 0 and 3 into tiles 0
+and 3 misses hold by up to 10.8 ps at FF. The bus plan's stage table is still that of release 1.0.
+
 Run release-1.0, the flat timing of ``make signoff`` at release 1.0, read the sign-off outputs of runs
 release-1.0-tile, -condition and -top (layout at bf69f5c) with four threads. The head of its report,
 ``build/flat_timing/summary.txt``, is copied here unchanged (ps); the bus plan gives its stage table.

@@ -56,7 +56,7 @@ are estimates.
 | Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.34%, top 1.32% on VSS (at tile 0's centre) | release-1.0-tile, pass-5 |
 | DRC, LVS, routing | clean | tile and condition unit clean; top 12 judged DRC markers, 13 LVS shorts, 278 router violations, all but a few at x = 30 to 41 um, y = 380 to 420 um | pass-5 |
 | Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the top's GDS (19,939 M7 shapes, 487,069 cuts read); M7 tracks of each bus counted in the bus plan | `scripts/check_reserved_m7.py`, `make m7-tracks`, pass-5-top |
-| Flat timing through both levels | no violating endpoint | FAIL: setup -31.1 ps (62 endpoints) and hold -38.6 ps (211) at SS, hold -15.2 ps at FF; every bus stage meets setup, one misses hold at FF by 15.2 ps; the misses lie inside the top and the condition unit | `make flat-timing`, release-1.0 |
+| Flat timing through both levels | no violating endpoint | FAIL: setup -144.6 ps (219 endpoints) inside the top and -32.6 ps on the table read-back from tile 1, hold -9.4 ps at SS and -10.8 ps at FF on the segment bus from station 3 into tile 3; inside the partitions every endpoint meets | `make flat-timing`, pass-5-flat |
 | Own checks | pass | scan shift through all 32 chains, four-state reset check and SLVT share pass at every level; utilization fails at the condition unit (54.7% against 50 to 54%) | pass-5 |
 
 ## Use
