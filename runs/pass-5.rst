@@ -167,7 +167,9 @@ reroute lengthened those paths by another 92 ps in the flow's timing. The region
 next fix: a density limit on the region's north-east part, or the register block in channel 1 next to the region.
 
 The sign-off run's verdict is FAIL, on the ``top:ir`` pending row, under which nothing failed any more, and on the
-DRC check, which had no row. Both rows were corrected after the run, and the run was not repeated.
+DRC check, which had no row. With both rows corrected, a second run on the same database (pass-5-top-verdict,
+``--out build/signoff/top-verdict``, not recorded) gave SIGNOFF OPEN: 22 checks pass, and routing, drc, lvs, slack,
+clocks, electrical, levels and goals stay open.
 
 Probes
 ------
@@ -183,7 +185,6 @@ What failed, and what was not run or not checked
 ------------------------------------------------
 
 * The condition unit and the top are not signed off (above). The top routes worse than release 1.0.
-* The top's sign-off was not repeated after its pending rows were corrected.
 * Flat timing of pass-5: see the flat timing document.
 * The own checks ran on the pass-5 databases: scan shift through all 32 chains, the four-state reset check, the SLVT
   share and the reserved-band check pass; utilization fails at the condition unit (54.7%). A first scan run read the

@@ -286,7 +286,7 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
    * - pass-5
      - 39e6fd6
      - top
-     - sign-off (make layout-top, routed in 12 passes, one routed repair round, GDS): SIGNOFF FAIL on the stale top:ir row and on DRC without a row
+     - sign-off (make layout-top, routed in 12 passes, one routed repair round, GDS): SIGNOFF FAIL on the stale top:ir row and on DRC without a row; run again with corrected rows (pass-5-top-verdict): SIGNOFF OPEN
      - -154.0
      - -16,290
      - +3.4 ps at FF

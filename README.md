@@ -42,7 +42,7 @@ are estimates.
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +8.3 ps, hold +1.9 ps at FF, IR 0.42%, port skew 30.2 ps | pass-4-tile, release-1.0-tile |
 | Sign-off, condition unit | SIGNOFF PASS | SIGNOFF OPEN: setup -3.7 ps (1 endpoint), port skew 57.8 ps at SS on 3 registers, clock slew 61.8 ps on 2 pins; hold +7.6 ps at FF, IR 0.34%, DRC and LVS clean | pass-5-condition |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (on the stale `top:ir` row, IR now passing, and on 12 DRC markers without a row; both rows corrected after the run, which was not repeated): setup -154.0 ps (407 endpoints), hold +3.4 ps at FF, slew on 15 pins at SS, clock slew 64.1 ps on 7 pins, port skew 44.9 ps, 278 router violations and 13 LVS shorts in the dispatcher's region, IR 1.32%, die 2.5% over its goal | pass-5-top |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN (a second run on the same database after the stale `top:ir` row was removed and a `top:drc` row added; the recorded run's verdict was FAIL on those two rows only): setup -154.0 ps (407 endpoints), hold +3.4 ps at FF, slew on 15 pins at SS, clock slew 64.1 ps on 7 pins, port skew 44.9 ps, 278 router violations and 13 LVS shorts in the dispatcher's region, IR 1.32%, die 2.5% over its goal | pass-5-top, pass-5-top-verdict |
 | Header to first lookup, no competing traffic | at most 14 cycles | 9 (worst lane, tiles 0 and 3) | bench `+test=latency` in pass-4-tile |
 | Accept to verdict, request already matched | at most 13 cycles | 9 (worst lane) | bench `+test=latency` in pass-4-tile |
 | Throughput on the stated workload | at least 15.2 bytes per cycle (95% of 16 lanes) | 15.717 bytes per cycle (16 lanes) | bench `+test=workload` in pass-4-tile |
