@@ -19,6 +19,9 @@ FLOW_BLOCKS_top := tile condition
 # clock-tree scripts after the gates' delays, which the level's settings name in clock_balance_scripts
 FLOW_CLOCK_SCRIPTS_top := clock_leaves.tcl clock_balance.tcl
 FLOW_CLOCK_SCRIPTS_condition := clock_balance.tcl
+# levels whose routed repair starts with clock edits (flow/scripts/eco_clock.tcl, sourced by the level's eco.tcl)
+FLOW_ECO_CLOCK_top := 1
+FLOW_ECO_CLOCK_condition := 1
 
 # sources, which a run may point elsewhere (FLOW_RTL_tile=...)
 FLOW_RTL ?= $(sort $(wildcard $(PSE_ROOT)/rtl/*.sv))
@@ -82,7 +85,8 @@ flow_inputs_repair = $(FLOW_SCRIPTS)/repair.tcl
 flow_inputs_groute = $(FLOW_SCRIPTS)/groute.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/groute.tcl) \
   $(if $(wildcard $(PSE_ROOT)/flow/$(1)/groute.tcl),$(FLOW_SCRIPTS)/clock_leaves.tcl)
 flow_inputs_route = $(FLOW_SCRIPTS)/route.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/route.tcl)
-flow_inputs_eco = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/route.tcl $(PSE_ROOT)/flow/$(1)/eco.tcl)
+flow_inputs_eco = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(wildcard $(PSE_ROOT)/flow/$(1)/route.tcl $(PSE_ROOT)/flow/$(1)/eco.tcl) \
+  $(if $(FLOW_ECO_CLOCK_$(1)),$(FLOW_SCRIPTS)/eco_clock.tcl)
 flow_inputs_final = $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/block_views.tcl
 flow_settings = $(FLOW_VT) | $(FLOW_DONT_USE) | $(call flow_threads,$(1))
 

@@ -21,10 +21,31 @@ set condition_bottom [expr {$channel2 + $channel}]
 
 # each region is the row area of its channel or region, so that the placer's density holds in the rows
 set egress_start 160.0
+# The dispatcher's region ends where its rows end beside the condition unit (flow/top/macros.tcl), not at the
+# unit's edge: in pass-5 its box reached 5.3 um past the rows' ends, the global placer put 1,892 cells (348 um2)
+# there, and the legalizer packed them into x = 35 to 45 um, which took those columns from 55-65% at global
+# placement to 90-100% after legalization (probe of the pass-5 stages), where the router's shorts and the slot
+# table's late paths then lay.
+set dispatcher_east ""
+set condition_inst [lindex [find_instances u_condition] 0]
+set condition_area [$condition_inst getBBox]
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [$condition_area yMin] || [$box yMax] > [$condition_area yMax]} continue
+  if {[$box xMin] >= [$condition_area xMin]} continue
+  set end [microns [$box xMax]]
+  if {$dispatcher_east eq "" || $end < $dispatcher_east} {
+    set dispatcher_east $end
+  }
+}
+if {$dispatcher_east eq ""} {
+  error "regions: no rows beside the condition unit"
+}
+puts [format "regions: the dispatcher's region ends at x = %.3f um" $dispatcher_east]
 set unit_regions [list \
   channel0 [list 0 [expr {$channel0 + $halo}] $die_width [expr {$channel0 + $channel - $halo}]] \
   channel1 [list $west_region [expr {$channel1 + $halo}] $die_width [expr {$channel1 + $channel - $halo}]] \
-  dispatcher [list 0 [expr {$channel2 + $halo}] [expr {$west_region - $halo}] [expr {$channel1 + $channel - $halo}]] \
+  dispatcher [list 0 [expr {$channel2 + $halo}] $dispatcher_east [expr {$channel1 + $channel - $halo}]] \
   channel2 [list $west_region [expr {$channel2 + $halo}] $egress_start [expr {$condition_bottom - $halo}]] \
   egress [list $egress_start [expr {$channel2 + $halo}] $die_width [expr {$condition_bottom - $halo}]] \
   channel3 [list 0 [expr {$channel3 + $halo}] $die_width [expr {$channel3 + $channel - $halo}]] \
