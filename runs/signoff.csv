@@ -3,18 +3,18 @@ condition,bench_accept_to_verdict_cycles,9
 condition,bench_bytes_per_cycle,15.717
 condition,bench_header_to_lookup_cycles,9
 condition,bench_lanes,16
-condition,cell_area_um2,4111.79
+condition,cell_area_um2,4103.99
 condition,core_area_um2,18341.4
 condition,die_area_um2,18937.7
 condition,excepted_endpoints,0
 condition,exceptions,2
-condition,hold_slack_ns,0.007641
+condition,hold_slack_ns,0.003798
 condition,period_ns,1
-condition,power_mw,33.1695
-condition,setup_slack_ns,-0.003675
+condition,power_mw,32.9962
+condition,setup_slack_ns,0.006563
 condition,synth_cells,21532
 condition,timed_endpoints,21452
-condition,wire_length_um,243792
+condition,wire_length_um,243679
 tile,bench_accept_to_verdict_cycles,9
 tile,bench_bytes_per_cycle,15.717
 tile,bench_header_to_lookup_cycles,9
