@@ -473,3 +473,44 @@ pass-5) and a status from that pass's sign-off runs.
      - low
      - The copies are rewritten only when their content changes (40b8f8c).
      - fixed in the flow
+
+
+Closure findings of pass-5
+--------------------------
+
+The pass-5 databases, read by probes of their stages and of their routed timing, gave the following findings. Each
+has a fix in pass-6 (run record pass-6) and a status from that pass's sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 8 40 30
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Status and run
+   * - R7
+     - R3's diagnosis was wrong: the lane scheduler and the register block held 7 um2 of the crowded part. The
+       dispatcher's region reached 5.3 um past the rows that R2's fix had ended at x = 45 um; the global placer put
+       1,892 cells (348 um2) there, and the legalizer packed them into x = 35 to 45 um (55-65% at global placement,
+       90-100% after legalization).
+     - high
+     - The region ends where its rows end beside the condition unit (``flow/top/regions.tcl``, 9d8756d).
+     - fixed: global route without overflow, router 2 violations, DRC and LVS clean, setup -20.2 ps on 64 endpoints
+       at the egress input (pass-6-top)
+   * - R8
+     - The condition unit's gated registers were late routed: ``clock_gates.tcl`` padded the gates on the placement's
+       estimate, which put their two-level subtrees some 60 ps faster than routed.
+     - high
+     - Routed clock edits before the routed repair (``flow/scripts/eco_clock.tcl``, 9d8756d): late gates lose their
+       delay buffer where setup allows; clock buffers over 60 ps of slew at the slow corner are upsized.
+     - fixed: port skew 43.5 ps, clock slew 42.1 ps, setup +6.6 ps, SIGNOFF PASS (pass-6-condition). The cause, the
+       estimate of gated subtrees at the clock-tree stage, is not fixed there.
+   * - R9
+     - The tiles' timing views place the capture at their inputs earlier than the registers behind them: flat
+       timing read the segment bus into tile 3 18 ps worse in hold than the top's own timing.
+     - medium
+     - The top's routed repair repairs hold into the tiles with 30 ps of hold uncertainty on their clock pins
+       (``flow/top/eco.tcl``, 9d8756d).
+     - see the flat timing document (pass-6-flat)

@@ -293,8 +293,40 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
      - 185 at the first global route, at the condition unit's west edge
      - 278 router, 12 deck markers
      - 4,378 of cells; 26,293 placed
+   * - pass-6a
+     - 9d8756d (regions.tcl only)
+     - top
+     - global route (trial on the pass-5 condition unit; stopped)
+     - -4.7
+     - -69.0
+     - +9.9 ps
+     - 0
+     - not run
+     - see pass-6 record
+   * - pass-6
+     - 9d8756d
+     - condition
+     - sign-off (eco stage with routed clock edits, GDS): SIGNOFF PASS
+     - +6.6
+     - 0
+     - +3.8 ps at FF
+     - 0
+     - 0 router, 0 deck markers
+     - 4,104, 54.7%
+   * - pass-6
+     - 9d8756d
+     - top
+     - sign-off (make layout-top, routed repair one round with clock edits, GDS): SIGNOFF OPEN
+     - -20.2
+     - -357
+     - +2.2 ps at SS
+     - 0
+     - 2 router, 0 judged deck markers
+     - 4,345 of cells; 25,783 placed
+
 Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off), pass-2.rst
 (the condition unit routed and signed off, the top routed over the blocks on M7), pass-3.rst (the tile signed off,
 the condition unit routed clean, the top on the new block views), pass-4.rst (the hub redesigned, the partitions on
 derived budgets, the top on a padded register tree), pass-5.rst (the condition unit's tree padded, the top's
-channel 2 emptied into the dispatcher's region, routed repair at the top).
+channel 2 emptied into the dispatcher's region, routed repair at the top), pass-6.rst (the dispatcher's region ended
+at its rows, routed clock edits).

@@ -8,17 +8,16 @@ and response signature matches per flow before it sends verdicts on a 64-bit AXI
 
 <img src="doc/images/engine.png" alt="routed engine" width="160" align="right">
 
-The picture shows the routed top of pass-5: from the north tile 0, tile 1, the condition unit against the east edge
+The picture shows the routed top of pass-6: from the north tile 0, tile 1, the condition unit against the east edge
 with the dispatcher's region west of it, tile 2 and tile 3, with the channels between them. Only the top's own cells
 and its wires on M4 to M7 are drawn.
 
-**The design is not signed off as a whole.** The tile signs off (SIGNOFF PASS). The condition unit and the top do
+**The design is not signed off as a whole.** The tile and the condition unit sign off (SIGNOFF PASS); the top does
 not, and every item that fails stands in `signoff/pending` with its figure and cause. Release 1.0 (commit ac12c84,
-`runs/pass-4.rst`) is the last release. Pass-5 (`runs/pass-5.rst`, main at the commit named in `runs/runs.rst`)
-brought the condition unit close (setup -3.7 ps on one endpoint, port skew 57.8 ps on three registers, clock slew
-61.8 ps on two pins) and cured the top's IR drop and hold, but its top routes worse than release 1.0's: moving the
-lane scheduler and the register block into the dispatcher's region packed the region's north-east part to 92.6%,
-where the router's shorts and the setup misses now lie. RTL is frozen at commit fd355a7, and RTL changes since are
+`runs/pass-4.rst`) is the last release. Pass-6 (`runs/pass-6.rst`, main at the commit named in `runs/runs.rst`)
+signed off the condition unit with routed clock edits and took the top from -154.0 to -20.2 ps of setup and from
+278 router violations, 12 DRC markers and 13 LVS shorts to 2 router violations and clean DRC and LVS, by ending the
+dispatcher's region where its rows end beside the condition unit. RTL is frozen at commit fd355a7, and RTL changes since are
 fixes of faults that a run has shown. The outline changed once after freeze, in pass-4: the condition unit is
 159.408 x 118.8 um (was 186.624 x 101.52 um at the same area), so that the dispatcher gets a region of 50.544 um
 beside it, and the die is 209.952 x 713.88 um (149,881 um2, 2.5% over the goal of 146,253 um2, listed as pending).
@@ -31,8 +30,8 @@ as blocked. The final stage reads the routed top back from its DEF with the bloc
 
 ## Targets and results
 
-The figures are those of the pass-5 sign-off runs (`signoff run signoff/<level>.toml --record`), on the databases
-that `make layout-<level>` built from the flow of commit 39e6fd6; `runs/signoff.csv` holds their recorded figures.
+The figures are those of the pass-6 sign-off runs (`signoff run signoff/<level>.toml --record`), on the databases
+that `make layout-<level>` built from the flow of commit 9d8756d; `runs/signoff.csv` holds their recorded figures.
 The tile's database and sign-off are those of release 1.0, since none of its inputs changed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup and 10 ps hold uncertainty and the SRAMs' 10% typical-view
 derate, on the routed database with extracted parasitics. Power and figures that rest on the abstract SRAM models
@@ -41,23 +40,23 @@ are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +8.3 ps, hold +1.9 ps at FF, IR 0.42%, port skew 30.2 ps | pass-4-tile, release-1.0-tile |
-| Sign-off, condition unit | SIGNOFF PASS | SIGNOFF OPEN: setup -3.7 ps (1 endpoint), port skew 57.8 ps at SS on 3 registers, clock slew 61.8 ps on 2 pins; hold +7.6 ps at FF, IR 0.34%, DRC and LVS clean | pass-5-condition |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN (a second run on the same database after the stale `top:ir` row was removed and a `top:drc` row added; the recorded run's verdict was FAIL on those two rows only): setup -154.0 ps (407 endpoints), hold +3.4 ps at FF, slew on 15 pins at SS, clock slew 64.1 ps on 7 pins, port skew 44.9 ps, 278 router violations and 13 LVS shorts in the dispatcher's region, IR 1.32%, die 2.5% over its goal | pass-5-top, pass-5-top-verdict |
+| Sign-off, condition unit | SIGNOFF PASS | SIGNOFF PASS: setup +6.6 ps, hold +3.8 ps at FF, port skew 43.5 ps, clock slew 42.1 ps, IR 0.34%, DRC and LVS clean | pass-6-condition |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: setup -20.2 ps (64 endpoints, `egr_tready` into the egress queue), slew on 11 pins at SS (worst 0.42 ns on one repeater net over the condition unit), 2 router violations (M3 spacing to VSS), die 2.5% over its goal; hold +2.2 ps, port skew 37.2 ps, clock slew 53.3 ps, IR 1.17%, DRC and LVS clean | pass-6-top |
 | Header to first lookup, no competing traffic | at most 14 cycles | 9 (worst lane, tiles 0 and 3) | bench `+test=latency` in pass-4-tile |
 | Accept to verdict, request already matched | at most 13 cycles | 9 (worst lane) | bench `+test=latency` in pass-4-tile |
 | Throughput on the stated workload | at least 15.2 bytes per cycle (95% of 16 lanes) | 15.717 bytes per cycle (16 lanes) | bench `+test=workload` in pass-4-tile |
 | Cells | about 126,000 | 151,181 after synthesis (4 x 27,513 tile, 21,532 condition unit, 19,597 top) | pass-4 synthesis, bf69f5c |
 | SLVT share | at most 28% | 0% (the flow uses LVT and RVT only) | flow settings; `scripts/check_slvt.tcl` in the release run |
-| Utilization | 54% tiles, 52% condition unit | tile 54.3%, condition unit 54.7%, routed | release-1.0-tile, pass-5-condition |
+| Utilization | 54% tiles, 52% condition unit | tile 54.3%, condition unit 54.7%, routed | release-1.0-tile, pass-6-condition |
 | Top channels | at most 12 um | 11.88 um; the dispatcher's region beside the condition unit (50.544 um) is an edge region | floorplan settings, d134139 |
 | Die area (goal) | 146,253 um2 top, 28,117 tile, 18,947 condition unit | 149,881 (pending), 28,117, 18,938 | pass-4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 17 of 20, condition unit 28 of 30 and 17 of 20 | sign-off `mutants`, pass-4-tile, pass-4-condition |
 | Coverage | 90% lines and branches | tile 100% and 99.3%, condition unit 99.1% and 98.8% | sign-off `coverage`, pass-4-tile, pass-4-condition |
-| Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.34%, top 1.32% on VSS (at tile 0's centre) | release-1.0-tile, pass-5 |
-| DRC, LVS, routing | clean | tile and condition unit clean; top 12 judged DRC markers, 13 LVS shorts, 278 router violations, all but a few at x = 30 to 41 um, y = 380 to 420 um | pass-5 |
-| Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the top's GDS (19,939 M7 shapes, 487,069 cuts read); M7 tracks of each bus counted in the bus plan | `scripts/check_reserved_m7.py`, `make m7-tracks`, pass-5-top |
+| Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.34%, top 1.17% on VSS (at the register block, 44.2, 314.6 um) | release-1.0-tile, pass-6 |
+| DRC, LVS, routing | clean | tile and condition unit clean; top DRC and LVS clean, 2 router violations (M3 spacing to VSS on two scan-enable nets at channel 2's rails) | pass-6 |
+| Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the top's GDS (14,924 M7 shapes, 484,568 cuts read in pass-6); M7 tracks of each bus counted in the bus plan (pass-5-top) | `scripts/check_reserved_m7.py`, `make m7-tracks`, pass-6-top, pass-5-top |
 | Flat timing through both levels | no violating endpoint | FAIL: setup -144.6 ps (219 endpoints) inside the top and -32.6 ps on the table read-back from tile 1, hold -9.4 ps at SS and -10.8 ps at FF on the segment bus from station 3 into tile 3; inside the partitions every endpoint meets | `make flat-timing`, pass-5-flat |
-| Own checks | pass | scan shift through all 32 chains, four-state reset check and SLVT share pass at every level; utilization fails at the condition unit (54.7% against 50 to 54%) | pass-5 |
+| Own checks | pass | scan shift through all 32 chains, four-state reset check, SLVT share and the reserved-band check pass at every level; utilization fails at the condition unit (54.7% against 50 to 54%) | pass-6 |
 
 ## Use
 
