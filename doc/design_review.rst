@@ -513,4 +513,5 @@ has a fix in pass-6 (run record pass-6) and a status from that pass's sign-off r
      - medium
      - The top's routed repair repairs hold into the tiles with 30 ps of hold uncertainty on their clock pins
        (``flow/top/eco.tcl``, 9d8756d).
-     - see the flat timing document (pass-6-flat)
+     - partly fixed: into tile 3 -10.8 to +6.8 ps at FF; into tile 0 still -5.7 ps (segment bus) and -4.3 ps
+       (table bus) at FF, where the view's capture lies further ahead than 20 ps (pass-6-flat)

@@ -225,6 +225,53 @@ of one port. Such a net carries a constant and no timing. Any other unannotated 
 Results
 -------
 
+Run pass-6-flat, ``make flat-timing`` with four threads, read the sign-off outputs of runs release-1.0-tile,
+pass-6-condition and pass-6-top. The head of its report, ``build/flat_timing/summary.txt``, is copied here unchanged
+(ps).
+
+::
+
+    mode   corner  setup WNS    setup TNS setup viol   hold WNS     hold TNS  hold viol
+    -----------------------------------------------------------------------------------
+    func   slow        -14.2       -117.1         20       -2.8         -2.8          1
+    func   fast        176.0          0.0          0       -5.7        -94.0         50
+    shift  slow        435.3          0.0          0        0.2          0.0          0
+    shift  fast        655.9          0.0          0       -5.7        -94.0         49
+
+::
+
+    worst slack (ps) by level   func slow setup    func slow hold   func fast setup    func fast hold  shift slow setup   shift slow hold  shift fast setup   shift fast hold
+    -------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+    top to partitions                      42.7               0.2             387.0              -5.7            5342.1               0.2            5608.4              -5.7
+    partitions to top                      43.5              61.8             371.3              14.1            9043.5              61.8            9448.5              14.1
+    tiles to condition unit               339.8             208.3             584.1             104.7            9339.8             208.3            9584.1             104.7
+    condition unit to tiles               275.6             320.7             533.4             178.8            9275.6             320.7            9533.4             178.8
+    inside top                            -14.2              -2.8             176.0               4.6             435.3              26.3             655.9               5.2
+    inside u_tile0                          8.3              10.5             439.7              -0.0            9013.9              26.7            9490.2               6.9
+    inside u_tile1                          8.3              20.0             439.7               6.4            9013.9              26.7            9490.2               6.9
+    inside u_tile2                          8.3              14.3             439.7               3.1            9013.9              26.7            9490.2               6.9
+    inside u_tile3                          8.3              18.2             439.7               6.4            9013.9              26.7            9490.2               6.9
+    inside u_condition                      6.6              23.8             384.3               3.8            9006.6              27.0            9384.3               3.8
+
+The stages that miss, from the same report:
+
+::
+
+    bus stage slack (ps)                           func slow setup    func slow hold   func fast setup    func fast hold  repeaters
+    -------------------------------------------------------------------------------------------------------------------------------
+    segment bus, station 0 to tile 0                         573.2               2.0             773.8              -5.7     388/24
+    table bus, station 0 to tile 0                           651.3               5.9             814.4              -4.3     159/24
+
+The setup miss inside the top is that of its own sign-off: ``egr_tready`` into the egress queue (-14.2 ps here,
+-20.2 ps there; 20 endpoints). The hold miss inside the top at SS is the ingress port path that the release run
+explained (``ing_tuser[40]`` to ``u_dispatcher/skid_q[329]``, -2.8 ps), read against the flat port reference. The
+table read-back from tile 1, -32.6 ps in pass-5, meets (+43.5 ps from the partitions to the top). The 30 ps of hold
+uncertainty on the tiles' clock pins in the top's routed repair (pass-6) took the segment bus into tile 3 from
+-10.8 to +6.8 ps at FF, but the segment and table buses from station 0 into tile 0 still miss by 5.7 and 4.3 ps
+(``g_hop[0].g_station.u_seg_station/q[45]`` to ``u_tile0/seg_fields[45]``): there the view's capture lies further
+ahead of the tile's registers than 20 ps. Inside the partitions every endpoint meets; the condition unit's hold at
+FF is +3.8 ps, as in its own sign-off, and tile 0's is -0.0 ps (+0.1 ps in pass-5).
+
 Run pass-5-flat, ``make flat-timing`` with four threads, read the sign-off outputs of runs release-1.0-tile,
 pass-5-condition and pass-5-top. The head of its report, ``build/flat_timing/summary.txt``, is copied here unchanged
 (ps).

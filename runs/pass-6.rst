@@ -145,7 +145,8 @@ What failed, and what was not run or not checked
 ------------------------------------------------
 
 * The top is not signed off (above); the condition unit and the tile are.
-* Flat timing of pass-6: see the flat timing document.
+* Flat timing of pass-6 (pass-6-flat): FAIL, setup -14.2 ps inside the top (egress input), hold -2.8 ps at SS at an
+  ingress port and -5.7 ps at FF on the segment bus into tile 0; see the flat timing document.
 * The own checks ran on the pass-6 databases (``make -k own-checks``): reset, SLVT share, scan shift through all
   32 chains and the reserved-band check (14,924 M7 shapes, 484,568 V6 and V7 cuts) pass; utilization fails at the
   condition unit (54.7%).

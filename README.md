@@ -55,7 +55,7 @@ are estimates.
 | Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.34%, top 1.17% on VSS (at the register block, 44.2, 314.6 um) | release-1.0-tile, pass-6 |
 | DRC, LVS, routing | clean | tile and condition unit clean; top DRC and LVS clean, 2 router violations (M3 spacing to VSS on two scan-enable nets at channel 2's rails) | pass-6 |
 | Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the top's GDS (14,924 M7 shapes, 484,568 cuts read in pass-6); M7 tracks of each bus counted in the bus plan (pass-5-top) | `scripts/check_reserved_m7.py`, `make m7-tracks`, pass-6-top, pass-5-top |
-| Flat timing through both levels | no violating endpoint | FAIL: setup -144.6 ps (219 endpoints) inside the top and -32.6 ps on the table read-back from tile 1, hold -9.4 ps at SS and -10.8 ps at FF on the segment bus from station 3 into tile 3; inside the partitions every endpoint meets | `make flat-timing`, pass-5-flat |
+| Flat timing through both levels | no violating endpoint | FAIL: setup -14.2 ps (20 endpoints) inside the top at the egress input, hold -2.8 ps at SS at an ingress port and -5.7 ps at FF on the segment and table buses from station 0 into tile 0; the table read-back and the segment bus into tile 3 now meet; inside the partitions every endpoint meets | `make flat-timing`, pass-6-flat |
 | Own checks | pass | scan shift through all 32 chains, four-state reset check, SLVT share and the reserved-band check pass at every level; utilization fails at the condition unit (54.7% against 50 to 54%) | pass-6 |
 
 ## Use
