@@ -48,8 +48,11 @@ proc read_constraints {{sdc ""}} {
 #   routing (wire2687/A, wire2698/A): the bound is 10% below the limit. Those two had stood at 225 and 242 ps on the
 #   routed stage: they are single nets of some 145 um over tile 1 from INVx2 drivers in station 0, whose wire
 #   capacitance rose from 27 to 38 fF when the round's router, rerouting neighbours, moved them (flow extraction of
-#   the routed stage against sign-off's of trial pass-7a). So a load 100 um or more from its driver counts from 30%
-#   below the limit (119 drivers on the routed stage, 84 of them INVx2).
+#   the routed stage against sign-off's of trial pass-7a). So a load 100 um or more from its driver counts from 40%
+#   below the limit. At 30% (pass-7b, 108 drivers resized) the read-back nets tbl_rdata[127] and [115] over tile 2
+#   stood at 219 and 222 ps on the flow's extraction of the routed stage and ended at 324 ps, 26.9 and 26.5 fF of
+#   wire there against 38.1 and 38.3 fF after the round on the flow's extraction and sign-off's alike, with wire
+#   lengths of 151.5 and 147-149 um in both databases.
 # - useful skew: registers whose data input misses setup by more than eco_skew_slack get one or two delay buffers in
 #   front of their clock pins, one leaf net at a time, where the paths that they launch keep eco_skew_launch_keep ps
 #   of setup slack and their clock stays within eco_skew_port_window ps of the mean arrival at the port registers
@@ -69,7 +72,7 @@ set eco_slew_limit 320.0
 set eco_slew_fix_margin 10.0
 set eco_slew_far 60.0
 set eco_slew_long 100.0
-set eco_slew_long_margin 30.0
+set eco_slew_long_margin 40.0
 set eco_slew_buffer BUFx16f_ASAP7_75t_R
 set eco_slew_inverter INVx8_ASAP7_75t_R
 set eco_skew_slack 10.0
