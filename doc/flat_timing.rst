@@ -225,6 +225,57 @@ of one port. Such a net carries a constant and no timing. Any other unannotated 
 Results
 -------
 
+Run pass-7-flat, ``make flat-timing`` with four threads, read the sign-off outputs of runs release-1.0-tile,
+pass-6-condition and pass-7-top. The head of its report, ``build/flat_timing/summary.txt``, is copied here unchanged
+(ps).
+
+::
+
+    mode   corner  setup WNS    setup TNS setup viol   hold WNS     hold TNS  hold viol
+    -----------------------------------------------------------------------------------
+    func   slow          6.6          0.0          0        2.9          0.0          0
+    func   fast        182.6          0.0          0       -3.3        -13.1          9
+    shift  slow        442.6          0.0          0       18.8          0.0          0
+    shift  fast        659.5          0.0          0       -3.3        -10.9          7
+
+::
+
+    worst slack (ps) by level   func slow setup    func slow hold   func fast setup    func fast hold  shift slow setup   shift slow hold  shift fast setup   shift fast hold
+    -------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+    top to partitions                      40.9              22.3             385.6              11.2            5342.4              22.3            5608.6              11.2
+    partitions to top                      44.2              32.0             371.2              -3.3            9044.2              32.0            9448.5              -3.3
+    tiles to condition unit               339.8             208.3             584.2             104.7            9339.8             208.3            9584.2             104.7
+    condition unit to tiles               275.6             320.7             533.4             178.8            9275.6             320.7            9533.4             178.8
+    inside top                             10.4               2.9             182.6              -1.9             442.6              18.8             659.5               2.0
+    inside u_tile0                          8.3              10.5             439.7              -0.0            9013.9              26.7            9490.2               6.9
+    inside u_tile1                          8.3              20.0             439.7               6.4            9013.9              26.7            9490.2               6.9
+    inside u_tile2                          8.3              14.3             439.7               3.1            9013.9              26.7            9490.2               6.9
+    inside u_tile3                          8.3              18.2             439.7               6.4            9013.9              26.7            9490.2               6.9
+    inside u_condition                      6.6              23.8             384.3               3.8            9006.6              27.0            9384.3               3.8
+
+The stage that misses, from the same report:
+
+::
+
+    bus stage slack (ps)                           func slow setup    func slow hold   func fast setup    func fast hold  repeaters
+    -------------------------------------------------------------------------------------------------------------------------------
+    verdicts, condition unit to egress                       231.6              32.0             560.4              -3.3      68/17
+    verdicts, condition unit to egress                     320       268.2     375.2            top         15.6     659.0    311.0    231.6  
+    verdicts, condition unit to egress                     320       133.4     239.8            top          6.9     380.2    589.8    560.4  
+    verdicts, condition unit to egress                    5970       286.3     375.2            top         15.6     677.1   9292.9   9231.6  
+    verdicts, condition unit to egress                    5970       143.0     239.8            top          6.9     389.8   9580.2   9560.4  
+
+Setup meets everywhere: the egress input, -14.2 ps in pass-6-flat, meets since the top's routed repair put useful
+skew on the egress queue (pass-7). Hold into the tiles meets at every corner with 40 ps of hold uncertainty on the
+tiles' clock pins in that repair (+11.2 ps at FF from the top to the partitions; station 0 to tile 0 was -5.7 ps).
+Still FAIL at FF, 9 endpoints: the verdicts from the condition unit into the egress queue by up to 3.3 ps
+(``u_condition/u_output.vrd_data[39]`` to ``u_egress/queue_q[2][39]``), where the top's own sign-off reads the
+same paths through the condition unit's view and meets them (+0.4 ps is the top's worst hold); and ingress port
+paths inside the top by up to 1.9 ps (``ing_tdata[153]`` to ``u_dispatcher/head_q[153]``), read against the flat
+port reference that the release run explained. Inside the partitions every endpoint meets (tile 0 -0.0 ps at FF,
+as in pass-6). Run pass-7b-flat, on the pass-7b databases, read the same: setup met, hold -3.1 ps at FF on the
+same verdict paths and -2.0 ps inside the top.
+
 Run pass-6-flat, ``make flat-timing`` with four threads, read the sign-off outputs of runs release-1.0-tile,
 pass-6-condition and pass-6-top. The head of its report, ``build/flat_timing/summary.txt``, is copied here unchanged
 (ps).

@@ -68,13 +68,15 @@ The runs
      - stopped at once: ODB-0360, the orientation of a LOCKED cell cannot change (the round locks every placed cell
        before the edits); the mirror now unlocks the cell and locks it again
      - not run
-   * - pass-7b (recorded as the top's run, ``--record``; pending rows of that run)
+   * - pass-7b (run pass-7b-top, ``--record`` at d0f3870; superseded by pass-7c)
      - 108 drivers resized and 4 corner buffers, the same 22 useful-skew buffers, 2 cells mirrored and 9 nets
        rerouted; 1,172 new, resized or moved cells; the flow read setup -1.9 ps, hold +0.4 ps (with the tiles'
        40 ps), 2 slew misses and 0 router violations after it
      - SIGNOFF OPEN: only ``electrical`` (2 pins) and ``goals`` (die area) stay open; see below
-   * - pass-7c
-     - as pass-7b with the far loads' bound 40% below the limit: 152 drivers resized
+   * - pass-7c (run pass-7-top, ``--record``; the top's run of record)
+     - as pass-7b with the far loads' bound 40% below the limit: 152 drivers resized and 4 corner buffers, the same
+       22 useful-skew buffers, 2 cells mirrored; 1,216 new, resized or moved cells, 516 hold buffers; the flow read
+       setup -1.5 ps, hold +0.4 ps, 0 slew misses and 0 router violations after it
      - see the section on pass-7c
 
 Sign-off of pass-7b
@@ -85,7 +87,7 @@ Sign-off of pass-7b
 
    * - Figure
      - pass-6-top
-     - pass-7b (run pass-7-top)
+     - pass-7b (run pass-7b-top)
    * - Setup WNS, func, SS
      - -20.2 ps on 64 endpoints
      - +10.6 ps (``u_dispatcher/skid_valid_q`` to ``head_q[189]``); the egress queue's input meets
@@ -115,12 +117,55 @@ drivers, wires of 151.5 and 147.2 um). The flow's extraction of the routed stage
 38.3 fF, for wires of the same length in both databases (probe). Why the flow's extraction of the routed stage
 reads those nets lower was not found; pass-7c lowers the bound for far loads instead.
 
+Sign-off of pass-7c
+-------------------
+
+A first run with ``--only slack,electrical,routing,clocks`` (``--out build/signoff/top-q``, no sign-off) showed the
+four groups passing; the ``top:electrical`` row was removed and run pass-7-top is the recorded run.
+
+Run pass-7-top: **SIGNOFF OPEN**, with only ``goals`` open (the die area, +2.5%, pending since pass-4); every other
+check group passes (28 passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pass-7b (run pass-7b-top)
+     - pass-7c (run pass-7-top)
+   * - Setup WNS, func, SS
+     - +10.6 ps
+     - +10.4 ps (``u_dispatcher/skid_valid_q`` to ``head_q[189]``); output setup +30.5 ps
+   * - Hold WNS
+     - +0.4 ps at FF
+     - +0.4 ps at FF (``u_dispatcher/head_q[23]`` to ``head_q[151]/SI``), +3.6 ps at SS, +5.9 ps at TT
+   * - Slew
+     - 2 pins over at SS
+     - 0 pins over; worst ``u_regs/wire2483/A`` 0.3188 ns at SS (limit 0.32 ns)
+   * - Port skew at SS; clock slew at TT
+     - 47.9 ps; 59.3 ps
+     - 48.2 ps (``u_egress/queue_q[1][31]`` at 0.7202 ns, mean 0.672 ns); 59.3 ps (limits 50 and 60 ps)
+   * - Router violations, DRC, LVS
+     - 0, clean, clean
+     - 0, clean (258 rules on 303 of 1,512 windows), clean
+   * - IR drop, power at TT
+     - 1.32%, 234.0 mW
+     - 1.32% on VSS (in tile 0, 104.976, 646.353 um), 234.0 mW
+   * - Cell area (top's own)
+     - 4,409 um2
+     - 4,413 um2
+
 What failed, and what was not run or not checked
 ------------------------------------------------
 
-* The top is not signed off: slew on 2 pins at SS (pass-7b), and the die area goal (+2.5%), listed in
-  ``signoff/pending``. The tile and the condition unit sign off (release 1.0 and pass-6; not run again).
-* Port skew (47.9 of 50 ps), clock slew (59.3 of 60 ps) and hold at FF (+0.4 ps) pass with little margin; the port
-  skew comes from the useful-skew registers of the egress queue.
+* The die area goal (+2.5%) stays pending at the top, and the project's utilization check fails at the condition
+  unit (54.7%); both are listed in ``signoff/pending``. The tile and the condition unit sign off (release 1.0 and
+  pass-6; not run again).
+* Port skew (48.2 of 50 ps at SS), clock slew (59.3 of 60 ps at TT), slew (0.3188 of 0.32 ns at SS) and hold at FF
+  (+0.4 ps) pass with little margin in pass-7c; the port skew comes from the useful-skew registers of the egress
+  queue.
+* Flat timing: see the flat timing document (runs pass-7b-flat and pass-7-flat).
+* The own checks ran on the pass-7c databases (``make -k own-checks`` with the routed databases, as the release
+  target runs them): reset, SLVT share, scan shift through all 32 chains and the reserved-band check (14,888 M7
+  shapes, 484,550 V6 and V7 cuts) pass; utilization fails at the condition unit (54.7% against 50 to 54%).
 * The cause of the lower wire capacitance in the flow's extraction of the routed stage is not known.
 * ``make signoff`` as one command was not run; the bus plan's M7 track table is still that of pass-5-top.

@@ -323,10 +323,41 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
      - 0
      - 2 router, 0 judged deck markers
      - 4,345 of cells; 25,783 placed
+   * - pass-7a
+     - 5d48714 (first form of the top's routed edits)
+     - top
+     - sign-off, not recorded (routed repair with slew edits, useful skew, marker nets rerouted)
+     - +13.2
+     - 0
+     - -2.3 ps at FF (7 scan inputs)
+     - 0
+     - 1 router, 0 judged deck markers
+     - see pass-7 record
+   * - pass-7b
+     - 5d48714
+     - top
+     - sign-off (--record at d0f3870): SIGNOFF OPEN, slew on 2 pins
+     - +10.6
+     - 0
+     - +0.4 ps at FF
+     - 0
+     - 0 router, 0 judged deck markers
+     - 4,409 of cells
+   * - pass-7c
+     - 3eb77c4
+     - top
+     - sign-off (make layout-top, routed repair one round with the top's edits, GDS): SIGNOFF OPEN, only the die-area goal
+     - +10.4
+     - 0
+     - +0.4 ps at FF
+     - 0
+     - 0 router, 0 judged deck markers
+     - 4,413 of cells
 
 Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off), pass-2.rst
 (the condition unit routed and signed off, the top routed over the blocks on M7), pass-3.rst (the tile signed off,
 the condition unit routed clean, the top on the new block views), pass-4.rst (the hub redesigned, the partitions on
 derived budgets, the top on a padded register tree), pass-5.rst (the condition unit's tree padded, the top's
 channel 2 emptied into the dispatcher's region, routed repair at the top), pass-6.rst (the dispatcher's region ended
-at its rows, routed clock edits).
+at its rows, routed clock edits), pass-7.rst (scripted slew, useful-skew and marker edits in the top's routed
+repair).

@@ -8,16 +8,19 @@ and response signature matches per flow before it sends verdicts on a 64-bit AXI
 
 <img src="doc/images/engine.png" alt="routed engine" width="160" align="right">
 
-The picture shows the routed top of pass-6: from the north tile 0, tile 1, the condition unit against the east edge
+The picture shows the routed top of pass-7: from the north tile 0, tile 1, the condition unit against the east edge
 with the dispatcher's region west of it, tile 2 and tile 3, with the channels between them. Only the top's own cells
 and its wires on M4 to M7 are drawn.
 
-**The design is not signed off as a whole.** The tile and the condition unit sign off (SIGNOFF PASS); the top does
-not, and every item that fails stands in `signoff/pending` with its figure and cause. Release 1.0 (commit ac12c84,
-`runs/pass-4.rst`) is the last release. Pass-6 (`runs/pass-6.rst`, main at the commit named in `runs/runs.rst`)
-signed off the condition unit with routed clock edits and took the top from -154.0 to -20.2 ps of setup and from
-278 router violations, 12 DRC markers and 13 LVS shorts to 2 router violations and clean DRC and LVS, by ending the
-dispatcher's region where its rows end beside the condition unit. RTL is frozen at commit fd355a7, and RTL changes since are
+**The design is not signed off as a whole.** The tile and the condition unit sign off (SIGNOFF PASS); the top is
+SIGNOFF OPEN with one item open, its die area (2.5% over the goal, listed in `signoff/pending`): every other check
+group of the top passes. Flat timing through both levels still misses hold by a few ps at FF, and the project's own
+utilization check fails at the condition unit. Release 1.0 (commit ac12c84, `runs/pass-4.rst`) is the last release.
+Pass-7 (`runs/pass-7.rst`) added scripted edits to the top's routed repair (slew edits on long nets, useful skew at
+the egress queue, the router markers' nets rerouted) and took the top from -20.2 to +10.4 ps of setup, from 11 pins
+over the slew limit to none and from 2 router violations to none. Pass-6 (`runs/pass-6.rst`) signed off the
+condition unit with routed clock edits and ended the dispatcher's region where its rows end beside the condition
+unit. RTL is frozen at commit fd355a7, and RTL changes since are
 fixes of faults that a run has shown. The outline changed once after freeze, in pass-4: the condition unit is
 159.408 x 118.8 um (was 186.624 x 101.52 um at the same area), so that the dispatcher gets a region of 50.544 um
 beside it, and the die is 209.952 x 713.88 um (149,881 um2, 2.5% over the goal of 146,253 um2, listed as pending).
@@ -30,9 +33,10 @@ as blocked. The final stage reads the routed top back from its DEF with the bloc
 
 ## Targets and results
 
-The figures are those of the pass-6 sign-off runs (`signoff run signoff/<level>.toml --record`), on the databases
-that `make layout-<level>` built from the flow of commit 9d8756d; `runs/signoff.csv` holds their recorded figures.
-The tile's database and sign-off are those of release 1.0, since none of its inputs changed. Slack is at the slow
+The figures are those of the latest sign-off run of each level (`signoff run signoff/<level>.toml --record`): the
+top's pass-7 run (pass-7-top, flow of commit 3eb77c4), the condition unit's pass-6 run (flow of 9d8756d) and the
+tile's release 1.0 run, on the databases that `make layout-<level>` built; `runs/signoff.csv` holds their recorded
+figures. The tile's and the condition unit's databases were not built again, since none of their inputs changed. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup and 10 ps hold uncertainty and the SRAMs' 10% typical-view
 derate, on the routed database with extracted parasitics. Power and figures that rest on the abstract SRAM models
 are estimates.
@@ -41,7 +45,7 @@ are estimates.
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +8.3 ps, hold +1.9 ps at FF, IR 0.42%, port skew 30.2 ps | pass-4-tile, release-1.0-tile |
 | Sign-off, condition unit | SIGNOFF PASS | SIGNOFF PASS: setup +6.6 ps, hold +3.8 ps at FF, port skew 43.5 ps, clock slew 42.1 ps, IR 0.34%, DRC and LVS clean | pass-6-condition |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: setup -20.2 ps (64 endpoints, `egr_tready` into the egress queue), slew on 11 pins at SS (worst 0.42 ns on one repeater net over the condition unit), 2 router violations (M3 spacing to VSS), die 2.5% over its goal; hold +2.2 ps, port skew 37.2 ps, clock slew 53.3 ps, IR 1.17%, DRC and LVS clean | pass-6-top |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, only the die area goal open (2.5% over, pending): setup +10.4 ps, hold +0.4 ps at FF, slew 0.3188 ns at worst (limit 0.32), port skew 48.2 ps (limit 50), clock slew 59.3 ps (limit 60), IR 1.32%, DRC and LVS clean, 0 router violations | pass-7-top |
 | Header to first lookup, no competing traffic | at most 14 cycles | 9 (worst lane, tiles 0 and 3) | bench `+test=latency` in pass-4-tile |
 | Accept to verdict, request already matched | at most 13 cycles | 9 (worst lane) | bench `+test=latency` in pass-4-tile |
 | Throughput on the stated workload | at least 15.2 bytes per cycle (95% of 16 lanes) | 15.717 bytes per cycle (16 lanes) | bench `+test=workload` in pass-4-tile |
@@ -52,11 +56,11 @@ are estimates.
 | Die area (goal) | 146,253 um2 top, 28,117 tile, 18,947 condition unit | 149,881 (pending), 28,117, 18,938 | pass-4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 17 of 20, condition unit 28 of 30 and 17 of 20 | sign-off `mutants`, pass-4-tile, pass-4-condition |
 | Coverage | 90% lines and branches | tile 100% and 99.3%, condition unit 99.1% and 98.8% | sign-off `coverage`, pass-4-tile, pass-4-condition |
-| Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.34%, top 1.17% on VSS (at the register block, 44.2, 314.6 um) | release-1.0-tile, pass-6 |
-| DRC, LVS, routing | clean | tile and condition unit clean; top DRC and LVS clean, 2 router violations (M3 spacing to VSS on two scan-enable nets at channel 2's rails) | pass-6 |
-| Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the top's GDS (14,924 M7 shapes, 484,568 cuts read in pass-6); M7 tracks of each bus counted in the bus plan (pass-5-top) | `scripts/check_reserved_m7.py`, `make m7-tracks`, pass-6-top, pass-5-top |
-| Flat timing through both levels | no violating endpoint | FAIL: setup -14.2 ps (20 endpoints) inside the top at the egress input, hold -2.8 ps at SS at an ingress port and -5.7 ps at FF on the segment and table buses from station 0 into tile 0; the table read-back and the segment bus into tile 3 now meet; inside the partitions every endpoint meets | `make flat-timing`, pass-6-flat |
-| Own checks | pass | scan shift through all 32 chains, four-state reset check, SLVT share and the reserved-band check pass at every level; utilization fails at the condition unit (54.7% against 50 to 54%) | pass-6 |
+| Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.34%, top 1.32% on VSS (in tile 0, 104.976, 646.353 um) | release-1.0-tile, pass-6-condition, pass-7-top |
+| DRC, LVS, routing | clean | clean at every level; the top's two M3 spacing markers of pass-6 are gone (their nets rerouted, one cell mirrored in its row) | release-1.0-tile, pass-6-condition, pass-7-top |
+| Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the top's GDS (14,888 M7 shapes, 484,550 cuts read in pass-7); M7 tracks of each bus counted in the bus plan (pass-5-top) | `scripts/check_reserved_m7.py`, `make m7-tracks`, pass-7-top, pass-5-top |
+| Flat timing through both levels | no violating endpoint | FAIL: hold -3.3 ps at FF on 9 endpoints, the verdicts from the condition unit into the egress queue and ingress port paths read against the flat port reference (-1.9 ps); setup meets everywhere, hold into the tiles meets, inside the partitions every endpoint meets | `make flat-timing`, pass-7-flat |
+| Own checks | pass | scan shift through all 32 chains, four-state reset check, SLVT share and the reserved-band check pass at every level; utilization fails at the condition unit (54.7% against 50 to 54%) | pass-7 databases, `make -k own-checks` on the routed databases |
 
 ## Use
 
