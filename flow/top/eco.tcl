@@ -28,12 +28,35 @@ set eco_clock_slew 60.0
 # table bus from station 3 into tile 3 at SS: every tile takes 40 ps. A pin's clock uncertainty replaces the clock's,
 # so 40 ps here is 30 ps more.
 set eco_tile_hold_uncertainty {u_tile0 40.0 u_tile1 40.0 u_tile2 40.0 u_tile3 40.0}
+# Two more groups are repaired with extra hold margin in this stage only. Pass-7's round repaired hold to 10 ps,
+# and its wires then took up to 8 ps of it, so that sign-off read the condition unit's verdicts into the egress queue
+# at +2.4 ps of hold at FF and the ingress port paths at +1.4 ps. Flat timing read them 5.7 and 3.3 ps lower (-3.3
+# ps at u_egress/queue_q[2][39] from u_condition's vrd_data[39], -1.9 ps at u_dispatcher/head_q[153] from
+# ing_tdata[153]; run pass-7-flat): the condition unit's view gives its outputs an earlier launch than its
+# registers, and flat timing counts the ingress budget from the mean clock arrival of all three levels. So the
+# registers that the verdict outputs feed take 20 ps of hold uncertainty, and the ingress inputs 10 ps less minimum
+# input delay.
+set eco_verdict_hold_uncertainty 20.0
+set eco_ingress_min_input_delay -10.0
 rename read_constraints pse_read_constraints_plain
 proc read_constraints {{sdc ""}} {
   pse_read_constraints_plain $sdc
   dict for {tile uncertainty} $::eco_tile_hold_uncertainty {
     set_clock_uncertainty -hold $uncertainty [get_pins $tile/clk]
   }
+  set verdicts [get_pins {u_condition/vrd_*}]
+  set clock_pins {}
+  foreach path [find_timing_paths -through $verdicts -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+    lappend clock_pins {*}[get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "is_clock==1"]
+  }
+  if {![llength $verdicts] || ![llength $clock_pins]} {
+    error "eco constraints: no verdict outputs of u_condition, or no registers behind them"
+  }
+  set_clock_uncertainty -hold $::eco_verdict_hold_uncertainty [lsort -unique $clock_pins]
+  puts "eco constraints: [llength [lsort -unique $clock_pins]] register clock pins behind [llength $verdicts]\
+    verdict outputs take $::eco_verdict_hold_uncertainty ps of hold uncertainty"
+  set ingress [get_ports {ing_tvalid ing_tdata* ing_tkeep* ing_tlast ing_tuser*}]
+  set_input_delay {*}$::core_outside -min $::eco_ingress_min_input_delay $ingress
 }
 
 # The top's own edits follow the clock edits, in the first repair round, with the routed parasitics in memory:
