@@ -38,11 +38,17 @@ set eco_tile_hold_uncertainty {u_tile0 40.0 u_tile1 40.0 u_tile2 40.0 u_tile3 40
 # input delay.
 set eco_verdict_hold_uncertainty 20.0
 set eco_ingress_min_input_delay -10.0
+# A pin with only a hold uncertainty of its own gets no setup uncertainty at all, so each such pin is given the
+# constraints' 30 ps of setup uncertainty as well. Without it (pass-8a), the round read the egress queue's setup 30 ps
+# too well, put useful skew on 50 registers in place of 290 and left sign-off at -6.9 ps on egr_tready into the
+# queue; the tiles' clock pins had read their inputs' setup 30 ps too well since pass-6.
+set eco_setup_uncertainty 30.0
 rename read_constraints pse_read_constraints_plain
 proc read_constraints {{sdc ""}} {
   pse_read_constraints_plain $sdc
   dict for {tile uncertainty} $::eco_tile_hold_uncertainty {
     set_clock_uncertainty -hold $uncertainty [get_pins $tile/clk]
+    set_clock_uncertainty -setup $::eco_setup_uncertainty [get_pins $tile/clk]
   }
   set verdicts [get_pins {u_condition/vrd_*}]
   set clock_pins {}
@@ -53,6 +59,7 @@ proc read_constraints {{sdc ""}} {
     error "eco constraints: no verdict outputs of u_condition, or no registers behind them"
   }
   set_clock_uncertainty -hold $::eco_verdict_hold_uncertainty [lsort -unique $clock_pins]
+  set_clock_uncertainty -setup $::eco_setup_uncertainty [lsort -unique $clock_pins]
   puts "eco constraints: [llength [lsort -unique $clock_pins]] register clock pins behind [llength $verdicts]\
     verdict outputs take $::eco_verdict_hold_uncertainty ps of hold uncertainty"
   set ingress [get_ports {ing_tvalid ing_tdata* ing_tkeep* ing_tlast ing_tuser*}]
