@@ -28,20 +28,20 @@ set eco_clock_slew 60.0
 # table bus from station 3 into tile 3 at SS: every tile takes 40 ps. A pin's clock uncertainty replaces the clock's,
 # so 40 ps here is 30 ps more.
 set eco_tile_hold_uncertainty {u_tile0 40.0 u_tile1 40.0 u_tile2 40.0 u_tile3 40.0}
-# Two more groups are repaired with extra hold margin in this stage only. Pass-7's round repaired hold to 10 ps,
-# and its wires then took up to 8 ps of it, so that sign-off read the condition unit's verdicts into the egress queue
-# at +2.4 ps of hold at FF and the ingress port paths at +1.4 ps. Flat timing read them 5.7 and 3.3 ps lower (-3.3
-# ps at u_egress/queue_q[2][39] from u_condition's vrd_data[39], -1.9 ps at u_dispatcher/head_q[153] from
-# ing_tdata[153]; run pass-7-flat): the condition unit's view gives its outputs an earlier launch than its
-# registers, and flat timing counts the ingress budget from the mean clock arrival of all three levels. So the
-# registers that the verdict outputs feed take 20 ps of hold uncertainty, and the ingress inputs 10 ps less minimum
-# input delay.
-set eco_verdict_hold_uncertainty 20.0
+# Two more groups get extra hold margin in this stage only. Pass-7's round repaired hold to 10 ps, and its wires
+# then took up to 8 ps of it, so that sign-off read the condition unit's verdicts into the egress queue at +2.4 ps of
+# hold at FF and the ingress port paths at +1.4 ps. Flat timing read them 5.7 and 3.3 ps lower (-3.3 ps at
+# u_egress/queue_q[2][39] from u_condition's vrd_data[39], -1.9 ps at u_dispatcher/head_q[153] from ing_tdata[153];
+# run pass-7-flat): the condition unit's view gives its outputs an earlier launch than its registers, and flat
+# timing counts the ingress budget from the mean clock arrival of all three levels. The ingress inputs take 10 ps
+# less minimum input delay. Each verdict output gets one delay buffer at its loads (verdict edits below), since
+# the verdicts keep over 200 ps of setup slack. Hold uncertainty on the queue's registers (pass-8a, 8b) instead
+# put hold buffers on egr_tready's setup paths into the same registers, and the flow read -39.8 ps after the round.
 set eco_ingress_min_input_delay -10.0
-# A pin with only a hold uncertainty of its own gets no setup uncertainty at all, so each such pin is given the
-# constraints' 30 ps of setup uncertainty as well. Without it (pass-8a), the round read the egress queue's setup 30 ps
-# too well, put useful skew on 50 registers in place of 290 and left sign-off at -6.9 ps on egr_tready into the
-# queue; the tiles' clock pins had read their inputs' setup 30 ps too well since pass-6.
+set eco_verdict_cell BUFx2_ASAP7_75t_R
+# A pin with only a hold uncertainty of its own gets no setup uncertainty at all, so each tile's clock pin is given
+# the constraints' 30 ps of setup uncertainty as well. Without it the round read the tiles' inputs 30 ps too well
+# since pass-6 (the same with the queue's registers made pass-8a miss setup by 6.9 ps at sign-off).
 set eco_setup_uncertainty 30.0
 rename read_constraints pse_read_constraints_plain
 proc read_constraints {{sdc ""}} {
@@ -50,18 +50,6 @@ proc read_constraints {{sdc ""}} {
     set_clock_uncertainty -hold $uncertainty [get_pins $tile/clk]
     set_clock_uncertainty -setup $::eco_setup_uncertainty [get_pins $tile/clk]
   }
-  set verdicts [get_pins {u_condition/vrd_*}]
-  set clock_pins {}
-  foreach path [find_timing_paths -through $verdicts -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
-    lappend clock_pins {*}[get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "is_clock==1"]
-  }
-  if {![llength $verdicts] || ![llength $clock_pins]} {
-    error "eco constraints: no verdict outputs of u_condition, or no registers behind them"
-  }
-  set_clock_uncertainty -hold $::eco_verdict_hold_uncertainty [lsort -unique $clock_pins]
-  set_clock_uncertainty -setup $::eco_setup_uncertainty [lsort -unique $clock_pins]
-  puts "eco constraints: [llength [lsort -unique $clock_pins]] register clock pins behind [llength $verdicts]\
-    verdict outputs take $::eco_verdict_hold_uncertainty ps of hold uncertainty"
   set ingress [get_ports {ing_tvalid ing_tdata* ing_tkeep* ing_tlast ing_tuser*}]
   set_input_delay {*}$::core_outside -min $::eco_ingress_min_input_delay $ingress
 }
@@ -406,11 +394,48 @@ proc eco_marker_nets {} {
     [dict size $freed] nets removed"
 }
 
+# verdict edits: one delay buffer on each net that a verdict output of the condition unit drives, at the centre of
+# its loads
+proc eco_verdict_edits {} {
+  global eco_verdict_cell
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inserted 0
+  foreach iterm [[$block findInst u_condition] getITerms] {
+    if {![$iterm isOutputSignal] || ![string match vrd_* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lappend pins [eco_pin $load]
+      lassign [[$load getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    if {![llength $pins]} {
+      error "verdict edits: [$net getName] from u_condition/[[$iterm getMTerm] getName] has no load"
+    }
+    set location [list [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]]
+    set made [insert_buffer -buffer_cell $eco_verdict_cell -net [get_nets [$net getName]] -load_pins $pins \
+      -location $location -buffer_name verdict_delay_$inserted -net_name verdict_delay_net_$inserted]
+    eco_inserted_instance $made verdict_delay_$inserted
+    incr inserted
+  }
+  if {!$inserted} {
+    error "verdict edits: u_condition has no verdict output with a load"
+  }
+  puts "verdict edits: $inserted delay buffers on the verdict outputs"
+}
+
 rename eco_clock_edits eco_clock_edits_plain
 proc eco_clock_edits {} {
   eco_clock_edits_plain
   eco_slew_edits
   eco_useful_skew
+  eco_verdict_edits
   eco_marker_nets
   # the timer keeps the clock network of before the new clock buffers until the clocks are propagated again (a probe
   # of pass-6-top read a worst setup slack of -811 ps on no path before, -0.9 ps after)
