@@ -245,11 +245,12 @@ Buses
 -----
 
 Widths are those of the specification (Buses). "Crosses" names the partitions that a bus passes over on M7 between
-its two registers. Repeater counts of the routed top are given per stage in the stage table below (release run). The
-M7 tracks were counted by ``make m7-tracks`` (``scripts/m7_tracks.tcl``) on the routed top of run pass-5-top, where
-the register block stands in the dispatcher's region, so that the table bus, its read-back and the word credits
-leave the region through the gaps west of the condition unit (in release-1.0-top, with the block in channel 2, they
-took 10, 6 and 8 tracks over the unit and the segment bus 123, against 3, 0, 0 and 85 in pass-5-top). A
+its two registers. Repeater counts of the routed top are given per stage in the stage table below (run
+pass-8-flat). The M7 tracks were counted by ``make m7-tracks`` (``scripts/m7_tracks.tcl``) on the routed top of run
+pass-8-top, where the register block stands in the dispatcher's region, so that the table bus, its read-back and the
+word credits leave the region through the gaps west of the condition unit (in release-1.0-top, with the block in
+channel 2, they took 10, 6 and 8 tracks over the unit and the segment bus 123, against 1, 0, 0 and 82 in
+pass-8-top). A
 bus is taken as its named top-level nets together with every net joined to them through the top's buffers and
 inverters, and a branch that leads only to scan inputs or the top's ports is left out. A track is used by a bus
 over a partition when an M7 wire of one of the bus's nets lies on the track within the partition's bounding box,
@@ -273,57 +274,57 @@ the condition unit, where some wires end inside the unit near its west edge.
      - dispatcher's region to tiles 1 and 2 direct, to tile 0 through a station in channel 0, to tile 3 through a
        station in channel 3
      - tile 1 (to station 0), tile 2 (to station 3)
-     - in the stage table (release run)
-     - 176 over tile 1, 85 over the condition unit, 176 over tile 2
+     - in the stage table (run pass-8-flat)
+     - 176 over tile 1, 82 over the condition unit, 176 over tile 2
    * - table bus
      - 80, broadcast
      - dispatcher's region (register block, channel 2 up to release 1.0) to tile 2 direct, to tile 1 direct, to
        tile 0 through a station in channel 0, to tile 3 through a station in channel 3
      - tile 1 (to station 0), tile 2 (to station 3); the condition unit as well up to release 1.0
-     - in the stage table (release run)
-     - 80 over tile 1, 3 over the condition unit, 80 over tile 2
+     - in the stage table (run pass-8-flat)
+     - 80 over tile 1, 1 over the condition unit, 80 over tile 2
    * - table read-back
      - 33 per tile (valid, 32 data)
      - tiles 1 and 2 direct to the register block, tiles 0 and 3 through their stations
      - as the table bus, northward
-     - in the stage table (release run)
-     - 33 over tile 1, 34 over tile 2
+     - in the stage table (run pass-8-flat)
+     - 33 over tile 1, 33 over tile 2
    * - word credits
      - 4 per tile
      - tiles 1 and 2 direct to the register block, tiles 0 and 3 through their stations
      - as the table bus, northward
-     - in the stage table (release run)
+     - in the stage table (run pass-8-flat)
      - 4 over tile 1, 4 over tile 2
    * - fetch
      - 49 + valid, credit back
      - dispatcher's region to the condition unit's north edge through channel 1, no station
      - 1 over the condition unit
-     - in the stage table (release run)
+     - in the stage table (run pass-8-flat)
      - none
    * - reply and done
      - 12 + valid, 6 + valid
      - condition unit's north edge to the dispatcher's region through channel 1 (reply into the segment bus, done
        into the slot table), no station
      - none
-     - in the stage table (release run)
+     - in the stage table (run pass-8-flat)
      - none
    * - events
      - 64 + valid per tile, credit back
      - tiles 1 and 2 direct, tiles 0 and 3 through a station in channel 0 or 3
      - tile 1 (tile 0's events), tile 2 (tile 3's events)
-     - in the stage table (release run)
-     - 66 over tile 1, 65 over tile 2
+     - in the stage table (run pass-8-flat)
+     - 66 over tile 1, 66 over tile 2
    * - verdicts
      - 64 + valid, ready back
      - condition unit's south edge to the egress at the east end of channel 2, no station
      - none
-     - in the stage table (release run)
+     - in the stage table (run pass-8-flat)
      - none
    * - configuration
      - 41 + valid, 32 and status back
      - channel 2 to the condition unit's south edge, no station
      - none
-     - in the stage table (release run)
+     - in the stage table (run pass-8-flat)
      - none
    * - reset
      - 1 per partition
@@ -331,14 +332,14 @@ the condition unit, where some wires end inside the unit near its west edge.
        tile 1 and the condition unit in channel 1, tile 2 in channel 2, tile 3 in channel 3) and one for the hub in
        the dispatcher's region
      - tile 1 (to stage 0), condition unit and tile 2 (to stage 3)
-     - in the stage table (release run)
+     - in the stage table (run pass-8-flat)
      - 1 over tile 1, 1 over the condition unit, 1 over tile 2, 1 over tile 3
    * - all nets of the top
      -
      - the buses above, the APB crossing, scan lines and clock
      -
      -
-     - 382 over tile 1, 119 over the condition unit, 507 over tile 2, 150 over tile 3 (the APB crossing 84 over
+     - 384 over tile 1, 112 over the condition unit, 510 over tile 2, 150 over tile 3 (the APB crossing 86 over
        tile 2 and 86 over tile 3), none over tile 0, against 1,903 tracks left for signals over a tile and 1,490 over
        the condition unit
 
@@ -355,9 +356,9 @@ Routed slack of the stages
 
 The flat timing of the engine (see the flat timing document) reports the worst setup and hold slack of every stage,
 at both corners, from the routed netlists and extracted parasitics of all three levels. The table below is the bus
-stage table of its report for the release run (``build/flat_timing/summary.txt`` of ``make signoff`` at release 1.0,
-copied unchanged): layout at bf69f5c, netlists and parasitics of sign-off runs release-1.0-tile, -condition and
--top. Functional mode, slack in ps. The last column gives the top's repeaters over the worst paths to the stage's
+stage table of its report for run pass-8-flat (``build/flat_timing/summary.txt``, copied unchanged): netlists and
+parasitics of sign-off runs release-1.0-tile, pass-6-condition and pass-8-top (layout of the top at c83664d).
+Functional mode, slack in ps. The last column gives the top's repeaters over the worst paths to the stage's
 endpoints, counted once each, and the most that one path passes; hold buffers and the flow's slew and wire buffers
 count as repeaters here.
 
@@ -365,65 +366,65 @@ count as repeaters here.
 
     bus stage slack (ps)                           func slow setup    func slow hold   func fast setup    func fast hold  repeaters
     -------------------------------------------------------------------------------------------------------------------------------
-    segment bus, dispatcher to station 0                     284.3              87.7             545.5               7.3     706/28
-    segment bus, station 0 to tile 0                         552.8               7.0             749.1               0.8     257/23
-    segment bus, dispatcher to tile 1                        281.2              81.2             561.9              36.5     530/27
-    segment bus, dispatcher to tile 2                        287.2             121.8             577.3              47.7     628/26
-    segment bus, dispatcher to station 3                     332.0             135.4             594.0              22.7     804/27
-    segment bus, station 3 to tile 3                         542.6              41.0             717.3              47.4     201/19
-    word credits, tile 0 to station 0                        529.5             149.8             733.8              66.4      10/10
-    word credits, station 0 to dispatcher                    519.9             174.4             721.3              77.4      45/24
-    word credits, tile 1 to dispatcher                       473.7             182.2             741.2              38.0      22/17
-    word credits, tile 2 to dispatcher                       481.5             162.0             714.6              55.7      13/11
-    word credits, tile 3 to station 3                        524.6             129.0             748.5              37.0      13/13
-    word credits, station 3 to dispatcher                    658.9              78.5             771.2              54.0      30/20
-    table bus, registers to station 0                        267.4             297.8             538.9             196.0     376/26
-    table bus, station 0 to tile 0                           599.6              20.9             769.6              17.2     129/23
-    table bus, registers to tile 1                           215.2             225.3             502.9             167.6     295/24
-    table bus, registers to tile 2                           389.3             107.0             654.4              67.6     187/23
-    table bus, registers to station 3                        441.2             158.5             687.5              83.8     268/25
-    table bus, station 3 to tile 3                           579.7              56.3             734.8              50.0     102/19
-    table read-back, tile 0 to station 0                     535.9             106.4             718.9              38.3      10/10
-    table read-back, station 0 to registers                    9.9             248.7             391.6             143.0      33/30
-    table read-back, tile 1 to registers                       6.3             285.3             461.7             125.8      24/21
-    table read-back, tile 2 to registers                      33.7             179.9             467.5              76.7      18/15
-    table read-back, tile 3 to station 3                     571.2              71.6             761.3               0.7      12/12
-    table read-back, station 3 to registers                  224.9             150.5             553.3              86.0      29/26
-    fetch, dispatcher to condition unit                      455.5              96.7             645.9              36.5      97/23
-    fetch credit, condition unit to dispatcher               525.6             176.5             748.6              75.2      14/14
-    reply and done, condition unit to dispatcher             223.1              93.1             588.7              20.8      19/15
-    events, tile 0 to station 0                              535.5             109.8             730.3              44.1      51/11
-    events, station 0 to condition unit                      500.2             117.9             691.6              79.0     229/23
-    events, tile 1 to condition unit                         349.3             218.6             610.5             119.4      14/14
-    events, tile 2 to condition unit                         283.9             244.4             549.6             149.4      10/10
-    events, tile 3 to station 3                              550.1              62.8             788.4             -15.2     112/15
-    events, station 3 to condition unit                      357.5             122.4             598.9             110.2     149/19
-    event credit, condition unit to station 0                539.7             192.0             747.1              81.4      16/16
-    event credit, station 0 to tile 0                        484.9             129.6             699.3              64.2      21/21
-    event credit, condition unit to tile 1                   353.4             274.7             618.6             151.4      13/13
-    event credit, condition unit to tile 2                   288.6             334.8             577.9             179.7      13/13
-    event credit, condition unit to station 3                494.1             215.2             754.8              63.2      16/16
-    event credit, station 3 to tile 3                        469.9             138.9             653.5             105.8      18/18
-    verdicts, condition unit to egress                       265.5             184.5             644.8              28.7     289/19
-    verdict ready, egress to condition unit                  353.6             210.7             570.1             144.5      20/20
-    configuration, registers to condition unit                11.7             120.2             461.6              83.5      43/21
-    configuration, condition unit to top                     247.8             124.6             517.2              15.0      18/15
-    idle, tiles to registers                                 249.5             231.2             602.2              95.9      15/15
-    reset, core register to reset stations                   442.1              55.5             651.6              22.9      29/27
-    reset, station to tile 0                                 129.6             114.6             378.9              78.4      21/21
-    reset, station to tile 1                                 133.1             116.6             397.3              69.4      23/23
-    reset, station to tile 2                                 124.6             122.7             372.5              88.0      21/21
-    reset, station to tile 3                                  61.5             177.1             314.3             139.2      19/19
-    reset, station to condition unit                         630.8             111.9             781.6              55.6      23/23
-    reset, station to bus stations                           683.8              45.6             821.8              17.5      41/25
-    reset, hub station to dispatcher and egress               79.1              58.5             354.4              25.2      78/26
+    segment bus, dispatcher to station 0                     280.2             110.9             507.0              51.1     723/27
+    segment bus, station 0 to tile 0                         571.2              29.6             772.5              10.8     573/25
+    segment bus, dispatcher to tile 1                        260.4              79.3             520.7              47.9     547/26
+    segment bus, dispatcher to tile 2                        221.0             125.5             501.7              64.7     573/27
+    segment bus, dispatcher to station 3                     316.3              87.0             556.7              13.4     749/28
+    segment bus, station 3 to tile 3                         583.8              30.6             765.1              20.7     377/23
+    word credits, tile 0 to station 0                        494.9             223.4             692.2             115.7        9/9
+    word credits, station 0 to dispatcher                    614.9             157.7             753.2              87.3      35/23
+    word credits, tile 1 to dispatcher                       409.0             247.8             654.9             120.1      21/15
+    word credits, tile 2 to dispatcher                       478.9             204.6             690.6              98.2      14/11
+    word credits, tile 3 to station 3                        528.2             139.2             729.6              54.6      10/10
+    word credits, station 3 to dispatcher                    579.9             195.5             706.5             117.7      31/22
+    table bus, registers to station 0                        398.0             228.2             606.9             124.9     385/28
+    table bus, station 0 to tile 0                           611.2              41.9             797.9              12.9     274/25
+    table bus, registers to tile 1                           404.8             150.5             620.8             102.8     304/26
+    table bus, registers to tile 2                           510.8              78.1             729.1              39.3     208/25
+    table bus, registers to station 3                        510.8             119.8             739.8              36.6     292/27
+    table bus, station 3 to tile 3                           613.8              24.7             771.9              24.7     138/21
+    table read-back, tile 0 to station 0                     538.8             120.6             719.7              61.1        9/9
+    table read-back, station 0 to registers                  206.1             196.7             556.3              98.6      30/27
+    table read-back, tile 1 to registers                      45.2             315.5             449.2             152.0      20/17
+    table read-back, tile 2 to registers                     182.6             156.4             546.7              71.9      15/12
+    table read-back, tile 3 to station 3                     547.2             107.1             740.4              35.2      10/10
+    table read-back, station 3 to registers                  288.8             121.5             573.7              81.6      35/24
+    fetch, dispatcher to condition unit                      326.9             106.4             617.6              38.3     100/27
+    fetch credit, condition unit to dispatcher               534.5             169.4             745.9              82.1      11/11
+    reply and done, condition unit to dispatcher             184.0             121.7             568.8              53.5      15/13
+    events, tile 0 to station 0                              484.1             141.8             698.3              66.2        9/9
+    events, station 0 to condition unit                      445.5             112.3             664.7              58.4     174/23
+    events, tile 1 to condition unit                         362.3             208.3             656.0             104.7      13/13
+    events, tile 2 to condition unit                         339.8             212.7             584.2             118.3        9/9
+    events, tile 3 to station 3                              561.4              92.0             760.3              24.9      10/10
+    events, station 3 to condition unit                      433.0             154.1             651.3              98.8     155/21
+    event credit, condition unit to station 0                461.7             267.0             698.5             131.0      14/14
+    event credit, station 0 to tile 0                        528.6              87.1             723.9              41.5      21/21
+    event credit, condition unit to tile 1                   309.6             320.7             589.8             178.8      11/11
+    event credit, condition unit to tile 2                   275.6             367.9             533.4             222.4      11/11
+    event credit, condition unit to station 3                468.6             244.9             725.7              98.7      13/13
+    event credit, station 3 to tile 3                        507.0             107.9             701.3              63.8      20/20
+    verdicts, condition unit to egress                       207.6              49.5             550.8               4.5      69/18
+    verdict ready, egress to condition unit                  398.3             147.7             629.8              80.2      24/24
+    configuration, registers to condition unit                40.9             126.8             496.7              55.3      35/24
+    configuration, condition unit to top                     184.6             186.4             533.1              75.4      14/14
+    idle, tiles to registers                                 179.1             319.7             527.0             170.0      14/14
+    reset, core register to reset stations                   463.3             152.1             668.6              64.3      31/28
+    reset, station to tile 0                                 158.6              91.5             407.9              55.3      21/21
+    reset, station to tile 1                                 147.4             107.6             409.2              61.6      24/24
+    reset, station to tile 2                                 129.2             135.1             393.8              80.3      23/23
+    reset, station to tile 3                                 126.9             118.5             385.7              76.2      20/20
+    reset, station to condition unit                         617.7             110.3             789.6              40.7      24/24
+    reset, station to bus stations                           438.2              42.3             643.1              15.9      45/27
+    reset, hub station to dispatcher and egress               87.6              37.2             422.5              12.4      68/27
 
-Every stage meets setup at both corners. The tightest are the table read-back from tiles 1 and 2 into the register
-block (+6.3 and +33.7 ps), from station 0 (+9.9 ps), and the configuration bus into the condition unit (+11.7 ps);
-each crosses the condition unit or runs the length of channel 2. One stage misses hold at the fast corner: the events
-of tile 3 into station 3 (-15.2 ps). The engine's flat misses lie inside the levels: the top's own paths (setup
--23.2 ps, hold -38.6 ps at the slow corner) and the condition unit's (setup -21.8 ps), as the levels' own sign-off
-runs list them.
+Every stage meets setup and hold at both corners. The tightest setup is the configuration bus into the condition
+unit (+40.9 ps) and the table read-back from tile 1 into the register block (+45.2 ps), both from or to the register
+block in the dispatcher's region. The tightest hold is that of the verdicts into the egress queue at the fast corner
+(+4.5 ps, -3.3 ps in pass-7-flat before each verdict output got a delay buffer in the top's routed repair), then the
+segment bus from station 0 into tile 0 (+10.8 ps). The one flat miss of pass-8-flat lies inside tile 0 (see the flat
+timing document).
 
 
 Latency
@@ -586,11 +587,11 @@ in that mode as well, because some of the D checks of the kit's scan flop do not
 of tiles 1 and 2 and their credits also join two partitions there, where two budgets of 5,970 ps exceed the cycle.
 For those stages the shift budgets do not meet the rule, and only the measured split shows that they fit.
 
-The release run's flat timing gives the measured split of every stage whose worst setup path crosses a partition
+Flat timing gives the measured split of every stage whose worst setup path crosses a partition
 boundary, in each mode and at both corners: the launch part, the top's part and the capture part against these
 budgets, their sum and its margin to the period less the setup uncertainty, beside the stage's slack. They are the
 budget split and port group tables of ``build/flat_timing/summary.txt``, and the flat timing document defines each
-part.
+part. In run pass-8-flat no part of any stage exceeds its budget.
 
 
 What is not measured yet

@@ -353,6 +353,38 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
      - 0
      - 0 router, 0 judged deck markers
      - 4,413 of cells
+   * - pass-8a
+     - d79d357
+     - top
+     - sign-off, not recorded, stopped after its timing groups (routed repair with hold uncertainty on the egress
+       queue)
+     - -6.9
+     - -25.9
+     - not read
+     - 0
+     - not run
+     - see pass-8 record
+   * - pass-8b
+     - 1729e29
+     - top
+     - routed repair only; the flow read setup -39.8 ps after the round, sign-off not run
+     - -39.8 (flow)
+     - -605.7 (flow)
+     - -1.9 ps (flow, 10 ps less minimum input delay at ingress)
+     - 0
+     - not run
+     - see pass-8 record
+   * - pass-8c
+     - c83664d
+     - top
+     - sign-off (make layout-top, routed repair one round with a delay buffer on each verdict output, GDS):
+       SIGNOFF OPEN with clock slew (62.3 ps at TT) and the die-area goal pending
+     - +10.7
+     - 0
+     - +0.1 ps at FF
+     - 0
+     - 0 router, 0 judged deck markers
+     - 4,420 of cells
 
 Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off), pass-2.rst
 (the condition unit routed and signed off, the top routed over the blocks on M7), pass-3.rst (the tile signed off,
@@ -360,4 +392,5 @@ the condition unit routed clean, the top on the new block views), pass-4.rst (th
 derived budgets, the top on a padded register tree), pass-5.rst (the condition unit's tree padded, the top's
 channel 2 emptied into the dispatcher's region, routed repair at the top), pass-6.rst (the dispatcher's region ended
 at its rows, routed clock edits), pass-7.rst (scripted slew, useful-skew and marker edits in the top's routed
-repair).
+repair), pass-8.rst (hold margin for flat timing in the top's routed repair, a clean checkout rebuilt to the top's
+routed stage).
