@@ -33,7 +33,7 @@ Plan
      - high
      - A blocked fetch is held in the dispatcher, at most one per slot, and issued when the blocking save is done.
        The segment's data goes to its lane at once, so ingress stalls only when no lane can take a segment. The
-       throughput workload states its order, and the one-byte-per-cycle rate of a single-flow burst is a stated
+       throughput workload states its order, and the one-segment-at-a-time rate of a single-flow burst is a stated
        limitation.
      - ``+test=burst``, ``+test=workload``, cycle model
    * - R2

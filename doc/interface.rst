@@ -185,7 +185,8 @@ Ingress
 A beat is taken at a ``clk`` edge at which ``ing_tvalid`` and ``ing_tready`` are both high. ``ing_tready`` is low
 
 * while the core is in reset, and until the flow-state clear after it has ended (257 ``clk`` cycles after the
-  partitions leave reset, see Registers),
+  partitions leave reset, see Registers). It can first be high in the cycle that starts at edge E+261, where E is the
+  first ``clk`` edge that samples ``rst_n`` high (specification, Resets),
 * while a clear of all flows is running (``STATUS.clearing`` = 1),
 * while ``CTRL.run`` = 0,
 * while the engine cannot take the beat, for example a start beat for which no lane is free.
@@ -389,7 +390,7 @@ and completes without ``PSLVERR``.
    * - [0]
      - idle
      - no segment is open or held anywhere, every lane is idle, the condition unit has no operation and no pending
-       match, and the egress queue is empty. The holding register is not included, so a posted write can still wait
+       match, and the egress queue and its output register are empty (``egr_tvalid`` = 0). The holding register is not included, so a posted write can still wait
        there while idle = 1 (see hold_busy)
    * - [1]
      - clearing
@@ -486,7 +487,7 @@ and completes without ``PSLVERR``.
      - 1 read, 0 write
    * - [15]
      - half
-     - read only: 0 returns row bits [31:0], 1 returns row bits [63:32]
+     - read only: 0 returns row bits [31:0], 1 returns row bits [63:32], which are 0 for a class map row
 
 A ``TBL_CMD`` write starts one table access and completes when every addressed tile has answered. A write takes its
 row from ``TBL_WDATA_LO`` and ``TBL_WDATA_HI`` (a class map row uses ``TBL_WDATA_LO`` only). A read leaves the chosen
@@ -499,6 +500,9 @@ Counters
 ~~~~~~~~
 
 The counters are 32 bits wide and wrap. The core reset and ``COMMAND.clear_counters`` set them to 0.
+
+An ingress event is counted when its beat leaves the ingress register, which can be many cycles after its handshake
+while lanes are full. A counter read after a ``STATUS`` read with idle = 1 includes every earlier event.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -646,10 +650,11 @@ and no other.
    * - APB access right after ``apb_presetn`` rises
      - taken when the slave's own reset releases, up to two ``apb_pclk`` cycles later, and then served normally
    * - ``rst_n`` and ``apb_presetn`` together
-     - ``apb_pready`` stays low until ``apb_presetn`` has risen; after that, the rows for ``rst_n`` apply
+     - ``apb_pready`` stays low until ``apb_presetn`` has risen, and an access is taken when the slave's own reset
+       releases. The rows for ``rst_n`` then apply, counted to the edge at which the access is taken
    * - posted write against a full holding register
      - ``PSLVERR``, no effect. A ``SIG`` or ``INIT_STATE`` write holds the register for one ``clk`` cycle. A
-       ``FLOW_CLEAR`` holds it until the engine takes the clear, which waits while an earlier flow clear is still
+       ``FLOW_CLEAR`` holds it until the engine takes the clear, which waits only while an earlier flow clear is still
        running, so later posted writes are refused while ``STATUS.hold_busy`` = 1, also while egress is stalled
    * - ``FLOW_CLEAR`` against segments of its flow
      - the clear is ordered once among the flow's segments, at the cycle in which the engine takes it from the holding

@@ -309,7 +309,9 @@ ceil(beats/2) words.
 
 The contexts are scanned in order. A context is scanned once its start field has arrived and its bytes are available,
 at one byte per cycle. The lane stalls, holding its state, when the next word is not yet written or when its event
-cannot be queued. The lane reads words back in order into a two-word staging buffer and selects one byte per cycle
+cannot be queued. Its event queue holds three events, and a byte is looked up only while the queue has room for every
+event that the bytes in flight can still emit, so a run of accepting bytes is scanned at three bytes in four cycles.
+The lane reads words back in order into a two-word staging buffer and selects one byte per cycle
 from it.
 
 A word's credit is returned when the lane copies the word into the staging buffer, not when its last byte is
@@ -473,8 +475,8 @@ The dispatcher and the condition unit keep these rules. Request is direction 0 a
    the segment's accept events.
 4. A response match is decided at once if its signature needs no request, if clear_on_save is set, if its required
    request bit is already set, if it has no wait flag, or if the request direction of its flow is no longer busy.
-   Decided means a verdict if the required bit is set (or none is needed) and clear_on_save is clear, and otherwise
-   dropped and counted. Any other response match waits in the pending buffer.
+   Decided means a verdict if no request is needed, or if the required bit is set and clear_on_save is clear, and
+   otherwise dropped and counted. Any other response match waits in the pending buffer.
 5. A request save decides every pending match of its flow, including accepts of that flow still ahead of it in the
    pipeline, before the save is reported done. Only then can the next request fetch of the flow issue.
 6. A response match that must wait when the pending buffer is full is dropped, counted and flagged in the sticky
@@ -1093,9 +1095,9 @@ segment N-64 over the cycles between them, where N is the number of segments in 
 ``CTRL.min_free`` (48) is the one the cycle model found best on this workload. The model's result is given in the
 throughput model document and the bench figure in the testbench document.
 
-A burst of segments of one flow and direction is scanned at one byte per cycle, because rule 2 lets only one of them
-scan at a time. Ingress keeps taking such a burst while lanes have a free slot and room in their rings, and then
-runs at the scan rate of that one flow.
+A burst of segments of one flow and direction is scanned one segment at a time, because rule 2 lets only one of them
+scan, with about 20 cycles from one segment's last byte to the next one's first. Ingress keeps taking such a burst
+while lanes have a free slot and room in their rings, and then runs at the scan rate of that one flow.
 
 
 Floorplan
