@@ -97,10 +97,14 @@ from = ["u_regs.xerr", "u_regs.xrdata"]
 reason = "response, held by the register block from its acknowledge until the request falls"
 
 # The condition unit's view gives no clock to the read-data bits that no field names (14, 15, 21 to 31), which are
-# constant 0.
+# constant 0 (the condition unit's constant outputs). Each is named, so that a live bit is never taken as static.
 [[crossing]]
 scheme = "static"
-from = ["u_condition.cfg_rdata"]
+from = ["u_condition.cfg_rdata[14]", "u_condition.cfg_rdata[15]", "u_condition.cfg_rdata[21]",
+        "u_condition.cfg_rdata[22]", "u_condition.cfg_rdata[23]", "u_condition.cfg_rdata[24]",
+        "u_condition.cfg_rdata[25]", "u_condition.cfg_rdata[26]", "u_condition.cfg_rdata[27]",
+        "u_condition.cfg_rdata[28]", "u_condition.cfg_rdata[29]", "u_condition.cfg_rdata[30]",
+        "u_condition.cfg_rdata[31]"]
 to = ["u_regs.xrdata"]
 reason = "constant bits of the condition unit's read data"
 

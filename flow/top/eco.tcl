@@ -100,6 +100,11 @@ set eco_skew_launch_keep 40.0
 set eco_skew_port_window 42.0
 set eco_skew_ports {ing_* egr_*}
 set eco_skew_cell BUFx4_ASAP7_75t_L
+# A leaf's registers that take useful skew are split by place into groups of at most eco_skew_group, each behind
+# buffers of its own: in pass-7 and pass-8 one BUFx4 drove 30 registers of the egress output, and sign-off read their
+# clock slew at TT at 59.3 and 62.3 ps (limit 60 ps); the eco's clock edits bound clock slew before the round only,
+# when the useful-skew buffers do not yet exist.
+set eco_skew_group 16
 
 proc eco_in_rows {x y} {
   foreach row [[ord::get_db_block] getRows] {
@@ -267,6 +272,32 @@ proc eco_port_registers {patterns} {
   return [dict values $found]
 }
 
+# a leaf's registers split into groups of at most eco_skew_group by halving along the longer side of their box
+proc eco_skew_parts {items} {
+  if {[llength $items] <= $::eco_skew_group} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lassign [[lindex $item 0] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{index a b} {
+    set pa [[lindex $a 0] getLocation]
+    set pb [[lindex $b 0] getLocation]
+    set d [expr {[lindex $pa $index] - [lindex $pb $index]}]
+    if {$d == 0} { return [string compare [[lindex $a 0] getName] [[lindex $b 0] getName]] }
+    return [expr {$d < 0 ? -1 : 1}]
+  }} $index] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_skew_parts [lrange $sorted 0 [expr {$half - 1}]]] [eco_skew_parts [lrange $sorted $half end]]]
+}
+
 proc eco_useful_skew {} {
   global eco_skew_slack eco_skew_step eco_skew_most eco_skew_launch_keep eco_skew_port_window eco_skew_cell eco_skew_ports
   set block [ord::get_db_block]
@@ -310,27 +341,30 @@ proc eco_useful_skew {} {
     puts [format "useful skew: %s, %d registers, worst %.1f ps, launch slack %.1f ps, latest clock %+.1f ps from the\
       mean: %d buffers" $net_name [llength $items] $worst $launch [expr {$late - $port_mean}] $count]
     if {$count == 0} continue
-    set pins {}
-    set sx 0.0
-    set sy 0.0
-    foreach item $items {
-      set inst [lindex $item 0]
-      lappend pins [eco_pin [$inst findITerm CLK]]
-      lassign [$inst getLocation] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set location [list [expr {$sx / [llength $items] / $dbu}] [expr {$sy / [llength $items] / $dbu}]]
-    set net [get_nets $net_name]
-    for {set k 0} {$k < $count} {incr k} {
-      set made [insert_buffer -buffer_cell $eco_skew_cell -net $net -load_pins $pins -location $location \
-        -buffer_name useful_skew_$inserted -net_name useful_skew_net_$inserted]
-      set buffer [eco_inserted_instance $made useful_skew_$inserted]
-      set clock_net [[$buffer findITerm Y] getNet]
-      $clock_net setSigType CLOCK
-      set net [get_nets [$clock_net getName]]
-      incr inserted
+    foreach part [eco_skew_parts $items] {
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach item $part {
+        set inst [lindex $item 0]
+        lappend pins [eco_pin [$inst findITerm CLK]]
+        lassign [$inst getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set location [list [expr {$sx / [llength $part] / $dbu}] [expr {$sy / [llength $part] / $dbu}]]
+      set net [get_nets $net_name]
+      for {set k 0} {$k < $count} {incr k} {
+        set made [insert_buffer -buffer_cell $eco_skew_cell -net $net -load_pins $pins -location $location \
+          -buffer_name useful_skew_$inserted -net_name useful_skew_net_$inserted]
+        set buffer [eco_inserted_instance $made useful_skew_$inserted]
+        set clock_net [[$buffer findITerm Y] getNet]
+        $clock_net setSigType CLOCK
+        set net [get_nets [$clock_net getName]]
+        incr inserted
+      }
+      puts [format "useful skew: %s, group of %d registers at (%.1f, %.1f) um" $net_name [llength $part] {*}$location]
     }
     incr moved [llength $items]
   }
