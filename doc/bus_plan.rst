@@ -246,11 +246,11 @@ Buses
 
 Widths are those of the specification (Buses). "Crosses" names the partitions that a bus passes over on M7 between
 its two registers. Repeater counts of the routed top are given per stage in the stage table below (run
-pass-8-flat). The M7 tracks were counted by ``make m7-tracks`` (``scripts/m7_tracks.tcl``) on the routed top of run
-pass-8-top, where the register block stands in the dispatcher's region, so that the table bus, its read-back and the
+pass-9-flat). The M7 tracks were counted by ``make m7-tracks`` (``scripts/m7_tracks.tcl``) on the routed top of run
+pass-9-top, where the register block stands in the dispatcher's region, so that the table bus, its read-back and the
 word credits leave the region through the gaps west of the condition unit (in release-1.0-top, with the block in
 channel 2, they took 10, 6 and 8 tracks over the unit and the segment bus 123, against 1, 0, 0 and 82 in
-pass-8-top). A
+pass-9-top). A
 bus is taken as its named top-level nets together with every net joined to them through the top's buffers and
 inverters, and a branch that leads only to scan inputs or the top's ports is left out. A track is used by a bus
 over a partition when an M7 wire of one of the bus's nets lies on the track within the partition's bounding box,
@@ -274,57 +274,57 @@ the condition unit, where some wires end inside the unit near its west edge.
      - dispatcher's region to tiles 1 and 2 direct, to tile 0 through a station in channel 0, to tile 3 through a
        station in channel 3
      - tile 1 (to station 0), tile 2 (to station 3)
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - 176 over tile 1, 82 over the condition unit, 176 over tile 2
    * - table bus
      - 80, broadcast
      - dispatcher's region (register block, channel 2 up to release 1.0) to tile 2 direct, to tile 1 direct, to
        tile 0 through a station in channel 0, to tile 3 through a station in channel 3
      - tile 1 (to station 0), tile 2 (to station 3); the condition unit as well up to release 1.0
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - 80 over tile 1, 1 over the condition unit, 80 over tile 2
    * - table read-back
      - 33 per tile (valid, 32 data)
      - tiles 1 and 2 direct to the register block, tiles 0 and 3 through their stations
      - as the table bus, northward
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - 33 over tile 1, 33 over tile 2
    * - word credits
      - 4 per tile
      - tiles 1 and 2 direct to the register block, tiles 0 and 3 through their stations
      - as the table bus, northward
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - 4 over tile 1, 4 over tile 2
    * - fetch
      - 49 + valid, credit back
      - dispatcher's region to the condition unit's north edge through channel 1, no station
      - 1 over the condition unit
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - none
    * - reply and done
      - 12 + valid, 6 + valid
      - condition unit's north edge to the dispatcher's region through channel 1 (reply into the segment bus, done
        into the slot table), no station
      - none
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - none
    * - events
      - 64 + valid per tile, credit back
      - tiles 1 and 2 direct, tiles 0 and 3 through a station in channel 0 or 3
      - tile 1 (tile 0's events), tile 2 (tile 3's events)
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - 66 over tile 1, 66 over tile 2
    * - verdicts
      - 64 + valid, ready back
      - condition unit's south edge to the egress at the east end of channel 2, no station
      - none
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - none
    * - configuration
      - 41 + valid, 32 and status back
      - channel 2 to the condition unit's south edge, no station
      - none
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - none
    * - reset
      - 1 per partition
@@ -332,7 +332,7 @@ the condition unit, where some wires end inside the unit near its west edge.
        tile 1 and the condition unit in channel 1, tile 2 in channel 2, tile 3 in channel 3) and one for the hub in
        the dispatcher's region
      - tile 1 (to stage 0), condition unit and tile 2 (to stage 3)
-     - in the stage table (run pass-8-flat)
+     - in the stage table (run pass-9-flat)
      - 1 over tile 1, 1 over the condition unit, 1 over tile 2, 1 over tile 3
    * - all nets of the top
      -
@@ -356,8 +356,9 @@ Routed slack of the stages
 
 The flat timing of the engine (see the flat timing document) reports the worst setup and hold slack of every stage,
 at both corners, from the routed netlists and extracted parasitics of all three levels. The table below is the bus
-stage table of its report for run pass-8-flat (``build/flat_timing/summary.txt``, copied unchanged): netlists and
-parasitics of sign-off runs release-1.0-tile, pass-6-condition and pass-8-top (layout of the top at c83664d).
+stage table of its report for run pass-9-flat (``build/flat_timing/summary.txt``, copied unchanged): netlists and
+parasitics of sign-off runs release-1.0-tile, pass-6-condition and of the top of pass-9 (layout of the top at
+87773e6).
 Functional mode, slack in ps. The last column gives the top's repeaters over the worst paths to the stage's
 endpoints, counted once each, and the most that one path passes; hold buffers and the flow's slew and wire buffers
 count as repeaters here.
@@ -368,18 +369,18 @@ count as repeaters here.
     -------------------------------------------------------------------------------------------------------------------------------
     segment bus, dispatcher to station 0                     280.2             110.9             507.0              51.1     723/27
     segment bus, station 0 to tile 0                         571.2              29.6             772.5              10.8     573/25
-    segment bus, dispatcher to tile 1                        260.4              79.3             520.7              47.9     547/26
-    segment bus, dispatcher to tile 2                        221.0             125.5             501.7              64.7     573/27
-    segment bus, dispatcher to station 3                     316.3              87.0             556.7              13.4     749/28
-    segment bus, station 3 to tile 3                         583.8              30.6             765.1              20.7     377/23
-    word credits, tile 0 to station 0                        494.9             223.4             692.2             115.7        9/9
-    word credits, station 0 to dispatcher                    614.9             157.7             753.2              87.3      35/23
+    segment bus, dispatcher to tile 1                        260.4              79.2             520.7              47.9     547/26
+    segment bus, dispatcher to tile 2                        221.1             125.5             501.8              64.7     573/27
+    segment bus, dispatcher to station 3                     316.5              87.0             556.8              13.4     749/28
+    segment bus, station 3 to tile 3                         583.6              30.8             765.0              20.8     377/23
+    word credits, tile 0 to station 0                        494.9             223.3             692.2             115.7        9/9
+    word credits, station 0 to dispatcher                    614.9             159.2             753.3              88.1      35/23
     word credits, tile 1 to dispatcher                       409.0             247.8             654.9             120.1      21/15
     word credits, tile 2 to dispatcher                       478.9             204.6             690.6              98.2      14/11
-    word credits, tile 3 to station 3                        528.2             139.2             729.6              54.6      10/10
-    word credits, station 3 to dispatcher                    579.9             195.5             706.5             117.7      31/22
+    word credits, tile 3 to station 3                        528.4             139.0             729.7              54.5      10/10
+    word credits, station 3 to dispatcher                    579.6             195.7             706.6             117.8      31/22
     table bus, registers to station 0                        398.0             228.2             606.9             124.9     385/28
-    table bus, station 0 to tile 0                           611.2              41.9             797.9              12.9     274/25
+    table bus, station 0 to tile 0                           610.7              41.9             798.2              12.9     274/25
     table bus, registers to tile 1                           404.8             150.5             620.8             102.8     304/26
     table bus, registers to tile 2                           510.8              78.1             729.1              39.3     208/25
     table bus, registers to station 3                        510.8             119.8             739.8              36.6     292/27
@@ -387,43 +388,43 @@ count as repeaters here.
     table read-back, tile 0 to station 0                     538.8             120.6             719.7              61.1        9/9
     table read-back, station 0 to registers                  206.1             196.7             556.3              98.6      30/27
     table read-back, tile 1 to registers                      45.2             315.5             449.2             152.0      20/17
-    table read-back, tile 2 to registers                     182.6             156.4             546.7              71.9      15/12
+    table read-back, tile 2 to registers                     182.6             156.4             546.7              72.0      15/12
     table read-back, tile 3 to station 3                     547.2             107.1             740.4              35.2      10/10
     table read-back, station 3 to registers                  288.8             121.5             573.7              81.6      35/24
-    fetch, dispatcher to condition unit                      326.9             106.4             617.6              38.3     100/27
-    fetch credit, condition unit to dispatcher               534.5             169.4             745.9              82.1      11/11
+    fetch, dispatcher to condition unit                      326.9             106.5             617.6              38.3     100/27
+    fetch credit, condition unit to dispatcher               534.6             169.4             745.9              82.1      11/11
     reply and done, condition unit to dispatcher             184.0             121.7             568.8              53.5      15/13
-    events, tile 0 to station 0                              484.1             141.8             698.3              66.2        9/9
+    events, tile 0 to station 0                              484.0             141.8             698.4              66.2        9/9
     events, station 0 to condition unit                      445.5             112.3             664.7              58.4     174/23
     events, tile 1 to condition unit                         362.3             208.3             656.0             104.7      13/13
     events, tile 2 to condition unit                         339.8             212.7             584.2             118.3        9/9
-    events, tile 3 to station 3                              561.4              92.0             760.3              24.9      10/10
-    events, station 3 to condition unit                      433.0             154.1             651.3              98.8     155/21
-    event credit, condition unit to station 0                461.7             267.0             698.5             131.0      14/14
-    event credit, station 0 to tile 0                        528.6              87.1             723.9              41.5      21/21
+    events, tile 3 to station 3                              561.5              91.9             760.3              24.8      10/10
+    events, station 3 to condition unit                      432.9             154.3             651.2              98.8     155/21
+    event credit, condition unit to station 0                461.5             267.3             698.4             131.1      14/14
+    event credit, station 0 to tile 0                        528.9              86.8             724.0              41.4      21/21
     event credit, condition unit to tile 1                   309.6             320.7             589.8             178.8      11/11
     event credit, condition unit to tile 2                   275.6             367.9             533.4             222.4      11/11
-    event credit, condition unit to station 3                468.6             244.9             725.7              98.7      13/13
-    event credit, station 3 to tile 3                        507.0             107.9             701.3              63.8      20/20
-    verdicts, condition unit to egress                       207.6              49.5             550.8               4.5      69/18
-    verdict ready, egress to condition unit                  398.3             147.7             629.8              80.2      24/24
+    event credit, condition unit to station 3                468.8             244.7             725.7              98.7      13/13
+    event credit, station 3 to tile 3                        506.9             108.1             701.2              63.9      20/20
+    verdicts, condition unit to egress                       204.0              56.4             546.6               7.1      69/18
+    verdict ready, egress to condition unit                  398.0             148.0             629.8              80.3      24/24
     configuration, registers to condition unit                40.9             126.8             496.7              55.3      35/24
-    configuration, condition unit to top                     184.6             186.4             533.1              75.4      14/14
-    idle, tiles to registers                                 179.1             319.7             527.0             170.0      14/14
+    configuration, condition unit to top                     184.5             186.4             533.1              75.5      14/14
+    idle, tiles to registers                                 178.8             319.7             526.8             170.0      14/14
     reset, core register to reset stations                   463.3             152.1             668.6              64.3      31/28
-    reset, station to tile 0                                 158.6              91.5             407.9              55.3      21/21
-    reset, station to tile 1                                 147.4             107.6             409.2              61.6      24/24
-    reset, station to tile 2                                 129.2             135.1             393.8              80.3      23/23
-    reset, station to tile 3                                 126.9             118.5             385.7              76.2      20/20
+    reset, station to tile 0                                 158.7              91.4             408.0              55.2      21/21
+    reset, station to tile 1                                 147.3             107.6             409.2              61.6      24/24
+    reset, station to tile 2                                 128.9             135.4             393.7              80.4      23/23
+    reset, station to tile 3                                 126.7             118.8             385.6              76.3      20/20
     reset, station to condition unit                         617.7             110.3             789.6              40.7      24/24
-    reset, station to bus stations                           438.2              42.3             643.1              15.9      45/27
-    reset, hub station to dispatcher and egress               87.6              37.2             422.5              12.4      68/27
+    reset, station to bus stations                           437.9              42.3             643.0              15.9      45/27
+    reset, hub station to dispatcher and egress               87.8              37.2             422.7              12.4      68/27
 
 Every stage meets setup and hold at both corners. The tightest setup is the configuration bus into the condition
 unit (+40.9 ps) and the table read-back from tile 1 into the register block (+45.2 ps), both from or to the register
 block in the dispatcher's region. The tightest hold is that of the verdicts into the egress queue at the fast corner
-(+4.5 ps, -3.3 ps in pass-7-flat before each verdict output got a delay buffer in the top's routed repair), then the
-segment bus from station 0 into tile 0 (+10.8 ps). The one flat miss of pass-8-flat lies inside tile 0 (see the flat
+(+7.1 ps, with a delay buffer on each verdict output in the top's routed repair), then the segment bus from station 0
+into tile 0 (+10.8 ps). The one flat miss of pass-9-flat lies inside tile 0 (see the flat
 timing document).
 
 
@@ -591,7 +592,7 @@ Flat timing gives the measured split of every stage whose worst setup path cross
 boundary, in each mode and at both corners: the launch part, the top's part and the capture part against these
 budgets, their sum and its margin to the period less the setup uncertainty, beside the stage's slack. They are the
 budget split and port group tables of ``build/flat_timing/summary.txt``, and the flat timing document defines each
-part. In run pass-8-flat no part of any stage exceeds its budget.
+part. In run pass-9-flat no part of any stage exceeds its budget.
 
 
 What is not measured yet

@@ -225,6 +225,45 @@ of one port. Such a net carries a constant and no timing. Any other unannotated 
 Results
 -------
 
+Run pass-9-flat, ``make flat-timing`` with four threads, read the sign-off outputs of runs release-1.0-tile,
+pass-6-condition and the top of pass-9 (the first sign-off of the database of run pass-9-top, the same database).
+The head of its report, ``build/flat_timing/summary.txt``, is copied here unchanged (ps).
+
+::
+
+    mode   corner  setup WNS    setup TNS setup viol   hold WNS     hold TNS  hold viol
+    -----------------------------------------------------------------------------------
+    func   slow          6.6          0.0          0        4.7          0.0          0
+    func   fast        180.2          0.0          0       -0.0         -0.0          1
+    shift  slow        442.6          0.0          0       23.3          0.0          0
+    shift  fast        659.6          0.0          0        3.8          0.0          0
+
+::
+
+    worst slack (ps) by level   func slow setup    func slow hold   func fast setup    func fast hold  shift slow setup   shift slow hold  shift fast setup   shift fast hold
+    -------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+    top to partitions                      40.9              24.7             385.6              10.8            5342.3              24.7            5608.6              10.8
+    partitions to top                      45.2              56.4             371.3               7.1            9045.2              56.4            9449.2               7.1
+    tiles to condition unit               339.8             208.3             584.2             104.7            9339.8             208.3            9584.2             104.7
+    condition unit to tiles               275.6             320.7             533.4             178.8            9275.6             320.7            9533.4             178.8
+    inside top                             10.7               4.7             180.2               0.1             442.6              23.3             659.6               4.3
+    inside u_tile0                          8.3              10.5             439.7              -0.0            9013.9              26.7            9490.2               6.9
+    inside u_tile1                          8.3              20.0             439.7               6.4            9013.9              26.7            9490.2               6.9
+    inside u_tile2                          8.3              14.3             439.7               3.1            9013.9              26.7            9490.2               6.9
+    inside u_tile3                          8.3              18.2             439.7               6.4            9013.9              26.7            9490.2               6.9
+    inside u_condition                      6.6              23.8             384.3               3.8            9006.6              27.0            9384.3               3.8
+
+One endpoint misses, by less than 0.05 ps at FF in the functional mode, inside tile 0: the scan input of
+``u_tile0/tbl_fields[45]`` from ``g_lane3.u_lane3.word_buffer[0][0]``, a path of the tile itself that reads -0.0 ps
+here as in every flat run since pass-6-flat, and that the tile's own sign-off meets (worst hold +1.9 ps at FF, run
+release-1.0-tile). Flat timing times the tile's clock tree from the top's clock network; why the path reads lower
+there than in the tile's own sign-off was not traced. Fixing it needs more hold margin in the tile's own repair and
+a new tile, and so a new top from its floorplan, which no pass has run yet. Every other endpoint meets in both modes
+and at both corners. The verdicts from the condition unit into the egress queue meet at +7.1 ps at FF
+(``u_condition/u_output.vrd_data[2]`` to ``u_egress/queue_q[2][2]``), the ingress port paths at +3.4 ps
+(``ing_tuser[13]`` to ``u_dispatcher/first_chunk[2]``), and the worst hold inside the top is +0.1 ps, between its own
+registers (``u_dispatcher/head_q[23]`` to ``head_q[151]/SI``). No part of any split stage exceeds its budget.
+
 Run pass-8-flat, ``make flat-timing`` with four threads, read the sign-off outputs of runs release-1.0-tile,
 pass-6-condition and pass-8-top. The head of its report, ``build/flat_timing/summary.txt``, is copied here unchanged
 (ps).

@@ -385,6 +385,28 @@ sign-off run's figures where it ran, and the flow's own report of the last stage
      - 0
      - 0 router, 0 judged deck markers
      - 4,420 of cells
+   * - pass-9-tile, pass-9-condition (not recorded)
+     - 87773e6
+     - tile, condition unit
+     - rebuilt from committed files on a new machine and signed off again: SIGNOFF PASS at both, every figure equal to
+       release-1.0-tile and pass-6-condition
+     - +8.3, +6.6
+     - 0, 0
+     - +1.9 ps, +3.8 ps at FF
+     - 0
+     - clean
+     - 4,352 and 4,104 of cells
+   * - pass-9-top
+     - 87773e6
+     - top
+     - sign-off (make layout-top from an empty build folder, routed repair with useful-skew groups of at most 16,
+       GDS): SIGNOFF OPEN with the die-area goal pending; clock slew 53.3 ps at TT
+     - +10.9
+     - 0
+     - +0.05 ps at FF
+     - 0
+     - 0 router, 0 judged deck markers
+     - 4,419 of cells
 
 Records: trial-1.rst (first placement of every level), pass-1.rst (first full pass to GDS and sign-off), pass-2.rst
 (the condition unit routed and signed off, the top routed over the blocks on M7), pass-3.rst (the tile signed off,
@@ -393,4 +415,5 @@ derived budgets, the top on a padded register tree), pass-5.rst (the condition u
 channel 2 emptied into the dispatcher's region, routed repair at the top), pass-6.rst (the dispatcher's region ended
 at its rows, routed clock edits), pass-7.rst (scripted slew, useful-skew and marker edits in the top's routed
 repair), pass-8.rst (hold margin for flat timing in the top's routed repair, a clean checkout rebuilt to the top's
-routed stage).
+routed stage), pass-9.rst (every level rebuilt from committed files, useful-skew groups of at most 16 in the top's
+routed repair).

@@ -35,7 +35,7 @@ top,bench_accept_to_verdict_cycles,9
 top,bench_bytes_per_cycle,15.717
 top,bench_header_to_lookup_cycles,9
 top,bench_lanes,16
-top,cell_area_um2,4420.32
+top,cell_area_um2,4419.2
 top,core_area_um2,121537
 top,die_area_um2,149881
 top,excepted_endpoints,376
@@ -44,8 +44,8 @@ top,hold_slack_ns,5.3e-05
 top,lane_efficiency,0.982313
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,233.986
-top,setup_slack_ns,0.010743
+top,power_mw,234.001
+top,setup_slack_ns,0.01091
 top,synth_cells,19592
 top,timed_endpoints,23198
-top,wire_length_um,412045
+top,wire_length_um,412060

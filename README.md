@@ -8,16 +8,18 @@ and response signature matches per flow before it sends verdicts on a 64-bit AXI
 
 <img src="doc/images/engine.png" alt="routed engine" width="160" align="right">
 
-The picture shows the routed top of pass-8: from the north tile 0, tile 1, the condition unit against the east edge
+The picture shows the routed top of pass-9: from the north tile 0, tile 1, the condition unit against the east edge
 with the dispatcher's region west of it, tile 2 and tile 3, with the channels between them. Only the top's own cells
 and its wires on M4 to M7 are drawn.
 
 **The design is not signed off as a whole.** The tile and the condition unit sign off (SIGNOFF PASS); the top is
-SIGNOFF OPEN with two items open, listed in `signoff/pending`: its die area (2.5% over the goal) and the clock slew
-at TT on 13 clock pins of the egress block (62.3 ps against 60 ps). Every other check group of the top passes. Flat
+SIGNOFF OPEN with one item open, listed in `signoff/pending`: its die area (2.5% over the goal). Every other check
+group of the top passes. Flat
 timing through both levels misses on one endpoint inside tile 0 (-0.0 ps of hold at FF), and the project's own
 utilization check fails at the condition unit. Release 1.0 (commit ac12c84, `runs/pass-4.rst`) is the last release.
-Pass-8 (`runs/pass-8.rst`) gave each verdict output of the condition unit a delay buffer and the ingress paths more
+Pass-9 (`runs/pass-9.rst`) rebuilt every level from committed files and split the top's useful-skew registers into
+groups of at most 16 per buffer, which took the top's clock slew at TT from 62.3 ps on 13 pins to 53.3 ps with none
+over. Pass-8 (`runs/pass-8.rst`) gave each verdict output of the condition unit a delay buffer and the ingress paths more
 hold margin in the top's routed repair, which took flat timing from 9 endpoints at -3.3 ps to one at -0.0 ps; in the
 same run the clock slew at the egress block rose from 59.3 to 62.3 ps. Pass-7 (`runs/pass-7.rst`) added scripted edits to the top's routed repair (slew edits on
 long nets, useful skew at the egress queue, the router markers' nets rerouted) and took the top from -20.2 to +10.4
@@ -37,9 +39,10 @@ as blocked. The final stage reads the routed top back from its DEF with the bloc
 ## Targets and results
 
 The figures are those of the latest sign-off run of each level (`signoff run signoff/<level>.toml --record`): the
-top's pass-8 run (pass-8-top, flow of commit c83664d), the condition unit's pass-6 run (flow of 9d8756d) and the
+top's pass-9 run (pass-9-top, flow of commit 87773e6), the condition unit's pass-6 run (flow of 9d8756d) and the
 tile's release 1.0 run, on the databases that `make layout-<level>` built; `runs/signoff.csv` holds their recorded
-figures. The tile's and the condition unit's databases were not built again, since none of their inputs changed. Slack is at the slow
+figures. In pass-9 the tile and the condition unit were built again from committed files and signed off again with
+every figure unchanged (not recorded). Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup and 10 ps hold uncertainty and the SRAMs' 10% typical-view
 derate, on the routed database with extracted parasitics. Power and figures that rest on the abstract SRAM models
 are estimates.
@@ -48,7 +51,7 @@ are estimates.
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS: setup +8.3 ps, hold +1.9 ps at FF, IR 0.42%, port skew 30.2 ps | pass-4-tile, release-1.0-tile |
 | Sign-off, condition unit | SIGNOFF PASS | SIGNOFF PASS: setup +6.6 ps, hold +3.8 ps at FF, port skew 43.5 ps, clock slew 42.1 ps, IR 0.34%, DRC and LVS clean | pass-6-condition |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN with the die area goal (2.5% over) and clock slew (62.3 ps at TT on 13 pins, limit 60) pending: setup +10.7 ps, hold +0.1 ps at FF, slew 0.3188 ns at worst (limit 0.32), port skew 48.1 ps (limit 50), IR 1.32%, DRC and LVS clean, 0 router violations | pass-8-top |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN with the die area goal (2.5% over) pending: setup +10.9 ps, hold +0.05 ps at FF, slew 0.3188 ns at worst (limit 0.32), clock slew 53.3 ps at TT (limit 60), port skew 47.3 ps (limit 50), IR 1.32%, DRC and LVS clean, 0 router violations | pass-9-top |
 | Header to first lookup, no competing traffic | at most 14 cycles | 9 (worst lane, tiles 0 and 3) | bench `+test=latency` in pass-4-tile |
 | Accept to verdict, request already matched | at most 13 cycles | 9 (worst lane) | bench `+test=latency` in pass-4-tile |
 | Throughput on the stated workload | at least 15.2 bytes per cycle (95% of 16 lanes) | 15.717 bytes per cycle (16 lanes) | bench `+test=workload` in pass-4-tile |
@@ -59,11 +62,11 @@ are estimates.
 | Die area (goal) | 146,253 um2 top, 28,117 tile, 18,947 condition unit | 149,881 (pending), 28,117, 18,938 | pass-4 |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 and 17 of 20, condition unit 28 of 30 and 17 of 20 | sign-off `mutants`, pass-4-tile, pass-4-condition |
 | Coverage | 90% lines and branches | tile 100% and 99.3%, condition unit 99.1% and 98.8% | sign-off `coverage`, pass-4-tile, pass-4-condition |
-| Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.34%, top 1.32% on VSS (in tile 0, 104.976, 646.353 um) | release-1.0-tile, pass-6-condition, pass-8-top |
-| DRC, LVS, routing | clean | clean at every level; the top's two M3 spacing markers of pass-6 are gone (their nets rerouted, one cell mirrored in its row) | release-1.0-tile, pass-6-condition, pass-8-top |
-| Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the top's GDS (14,884 M7 shapes, 484,548 cuts read in pass-8); M7 tracks of each bus counted in the bus plan (pass-8-top) | `scripts/check_reserved_m7.py`, `make m7-tracks`, pass-8-top |
-| Flat timing through both levels | no violating endpoint | FAIL (pending): one endpoint inside tile 0 at -0.0 ps of hold at FF, a scan input that the tile's own sign-off meets; every other endpoint meets in both modes and corners, the verdicts into the egress queue at +4.5 ps and the ingress port paths at +3.4 ps, and no stage part exceeds its budget | `make flat-timing`, pass-8-flat |
-| Own checks | pass | scan shift through all 32 chains, four-state reset check, SLVT share and the reserved-band check pass at every level; utilization fails at the condition unit (54.7% against 50 to 54%); flat timing fails on one endpoint (row above) | pass-8 databases, `make -k own-checks` on the routed databases |
+| Static IR drop | 2.0% top, 1.0% per partition | tile 0.42%, condition unit 0.34%, top 1.32% on VSS (in tile 0, 104.976, 646.353 um) | release-1.0-tile, pass-6-condition, pass-9-top |
+| DRC, LVS, routing | clean | clean at every level; the top's two M3 spacing markers of pass-6 are gone (their nets rerouted, one cell mirrored in its row) | release-1.0-tile, pass-6-condition, pass-9-top |
+| Reserved M7 tracks | no drawn shape | PASS: no M7 shape and no V6 or V7 cut in the 7 bands of the top's GDS (14,884 M7 shapes, 484,548 cuts read in pass-9); M7 tracks of each bus counted in the bus plan (pass-9-top) | `scripts/check_reserved_m7.py`, `make m7-tracks`, pass-9-top |
+| Flat timing through both levels | no violating endpoint | FAIL (pending): one endpoint inside tile 0 at -0.0 ps of hold at FF, a scan input that the tile's own sign-off meets; every other endpoint meets in both modes and corners, the verdicts into the egress queue at +7.1 ps and the ingress port paths at +3.4 ps, and no stage part exceeds its budget | `make flat-timing`, pass-9-flat |
+| Own checks | pass | scan shift through all 32 chains, four-state reset check, SLVT share and the reserved-band check pass at every level; utilization fails at the condition unit (54.7% against 50 to 54%); flat timing fails on one endpoint (row above) | pass-9 databases, `make -k own-checks` on the routed databases |
 
 ## Use
 
