@@ -19,7 +19,7 @@ mW; condition unit setup +6.6 ps, hold +3.8 ps at FF, power 33.0 mW), so ``runs/
 The routed repair
 -----------------
 
-The round read the routed top at setup -35.1 ps and hold -22.3 ps before its edits, as in pass-8. The useful-skew
+The round read the routed top at setup -35.1 ps and hold -22.3 ps before its edits. The useful-skew
 step took 290 registers, as in pass-8, and now put 31 delay buffers in front of them (22 in pass-8): the 30 registers of
 ``clknet_leaf_64_clk_regs`` went to two groups of 15, those of ``clknet_leaf_61_clk_regs`` likewise, and six more
 leaves of 20 to 28 registers to two groups each. It placed the 65 verdict delay buffers as in pass-8, mirrored two
