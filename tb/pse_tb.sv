@@ -2302,6 +2302,31 @@ module pse_tb;
     wait_drained(20000, "after the empty segment");
     wait_idle("after the empty segment");
 
+    // one-byte segments
+    // a lane that waits takes byte 0 from the start beat, and its walk ends only after the empty closing beat,
+    // with the segment's one word already fetched. the lane must release that word, so it is idle again and
+    // scans the next segment from its own words.
+    for (int f = 0; f < 16; f++) begin
+      make_payload(1);
+      plant(0, PAT_MQ);
+      send_segment(48 + f, 0, 32'h800 + 32'(f));
+    end
+    wait_drained(20000, "one-byte segments");
+    wait_idle("one-byte segments");
+    for (int f = 0; f < 16; f++) begin
+      make_payload(1);
+      plant(0, PAT_N);
+      send_segment(48 + f, 1, 32'h900 + 32'(f));
+    end
+    for (int f = 0; f < 16; f++) begin
+      make_payload(64);
+      plant(5, PAT_N);
+      plant(37, PAT_N);
+      send_segment(48 + f, 1, 32'h901 + 32'(f));
+    end
+    wait_drained(20000, "after the one-byte segments");
+    wait_idle("after the one-byte segments");
+
     // pending buffer full: 100 wait-flagged matches while the request scans, 64 fit
     pend_limit[45] = PENDING_ENTRIES;
     pend_used[45] = 0;
