@@ -7,8 +7,10 @@ the interface document. The sign-off command builds it with Verilator and runs i
 listed in ``design.json``. A run passes when its last line is ``BENCH PASS``.
 
 The results below come from this bench on the RTL of commit cd2e2df, where all eleven runs pass at every level
-(``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``). The sign-off command builds the bench
-and makes the eleven runs in about 110 s, of which the runs themselves take about 5 s together.
+(``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``). The RTL has not changed since. The
+bench of commit fc721c9 added the one-byte segments to ``+test=errors``, which changed that run's figures only. The
+sign-off command builds the bench and makes the eleven runs in about 110 s, of which the runs themselves take about
+5 s together.
 
 
 Structure
@@ -177,8 +179,11 @@ Runs
        ``apb_paddr[1:0]`` ignored, empty segments and empty last beats, an empty request segment in a lane whose last
        segment ended in a response state (it must save the request's start state), stray
        ``ing_tkeep`` bits, oversize segments, sequence gaps and the wrap at 2^32, a start beat inside an open segment,
-       beats outside a segment, and a pending-buffer overflow (100 waiting matches, 64 fit) with the sticky bit and
-       its write-1-to-clear
+       beats outside a segment, one-byte segments and a pending-buffer overflow (100 waiting matches, 64 fit) with
+       the sticky bit and its write-1-to-clear. Sixteen one-byte request segments go out back to back, so that
+       waiting lanes take their byte from the start beat and end the walk after the empty closing beat.
+       ``STATUS.idle`` must then return to 1, and one-byte and 64-byte responses of the same flows must give their
+       verdicts, the 64-byte ones from bytes 5 and 37
    * - ``+test=core_reset``
      - a core reset while a response of a flow with a set request bit is scanning, landing on a data beat in mid-segment
        with half the traffic still queued. An APB access during the reset must end with ``PSLVERR`` in its first
@@ -345,10 +350,10 @@ Results
      - 1,110
      - pass
      - other flows taken in 514 cycles, one flow at 0.983 bytes per cycle, dense accepts at 0.999 to 1.001
-   * - ``+test=errors``
-     - 24,746
-     - 281
-     - 74
+   * - ``+test=errors`` (bench of fc721c9)
+     - 25,336
+     - 345
+     - 122
      - pass
      -
    * - ``+test=core_reset``
@@ -416,8 +421,8 @@ Results
      - none
      - 1, 0 to 0
      - 0
-   * - ``+test=errors``
-     - 309, 3 to 3
+   * - ``+test=errors`` (bench of fc721c9)
+     - 313, 3 to 3
      - none
      - 1, 0 to 0
      - 0
@@ -508,7 +513,8 @@ logic.
      - 28 of 30, one of them by a hang (1 set aside)
      - 18 of 20
 
-These survivors of the draw at commit 3f6b7af are caught by cases added since then.
+The draw with the bench of commit fc721c9 leaves the same survivors at every level. These survivors of the draw at
+commit 3f6b7af are caught by cases added since then.
 
 .. list-table::
    :header-rows: 1
@@ -612,3 +618,21 @@ survivor was also run by hand on the mutant build from zeros and from random val
        together with ``class_pending``, loaded on the same edge. The memory outputs are used only in the cycle after
        a read (payload word, class, transition entry and table read-back), so a clock that keeps running changes no
        output.
+
+The fault below is not in the draw. It was built from a copy of the RTL with the one line changed and run with the
+bench of commit fc721c9 (Verilator, registers without a reset at 0). ``+test=errors`` fails, and the ten other runs
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Level
+     - Fault
+     - Caught by
+   * - tile
+     - ``rtl/pse_lane.sv`` line 393, the word released at ``end_take`` only when ``walk_index[4:1] != 0``
+     - ``+test=errors``, one-byte segments: a lane that took the byte from the start beat ends its walk at index 1
+       and keeps the fetched word, so ``STATUS.idle`` stays 0 ("STATUS never reached 00000001") and the next segment
+       in that lane scans a word behind (7 unexpected and 12 missing verdicts, such as flow 48 at byte 32 instead
+       of bytes 5 and 37)
